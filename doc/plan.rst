@@ -1,0 +1,304 @@
+Hawkfish-FLS design plan
+========================
+
+Hawkfish-FLS is the retroreflector flare suppressor of the flash-lidar processor. It takes the
+histogram stream of a 256 x 192 SPAD array, 64 time bins of 12-bit counts per pixel, finds the
+pixels that a retroreflector saturates (the seeds) and removes from every pixel the lens halo that
+the seeds in its 5 x 5 neighbourhood plant in it. Each corrected pixel leaves two line periods and
+34 cycles after it entered, in the input format, on a stream that never stalls.
+
+The block is built in IHP SG13G2 at 115.2 MHz with two levels: the top ``hawkfish`` and the
+partition ``bin_slice``, which is placed four times. These names are used for modules, sign-off
+configurations and build folders.
+
+What is seen at the ports and registers, and every rule a testbench needs, is in the interface
+specification (doc/interface.rst). This note gives the function, the internal structure and its
+schedule, and the physical plan with its sizes.
+
+Function
+--------
+
+Stream format
+~~~~~~~~~~~~~
+
+A pixel is eight consecutive 96-bit beats. Beat k (0 to 7) carries bins 16q + 2k and 16q + 2k + 1
+for each quarter q = 0 to 3 of the range, so quarter q goes whole to slice q, two bins per cycle.
+A line is 256 pixels (2,048 beats) with no gap, and lines start every ``LINE_PERIOD`` cycles.
+The field layout is given in the interface specification.
+
+Seeds
+~~~~~
+
+A pixel is saturated when at least one of its bins is at or above ``SAT_THRESHOLD``. Its seed
+record is 16 bits:
+
+========  ======  =====================================================================
+bits      field   value
+========  ======  =====================================================================
+15        valid   the pixel is saturated and all eight of its beats were accepted
+14:9      bin     the lowest bin at or above the threshold
+8:0       amp     ``PILEUP[n]``, where n is the number of bins at or above the threshold,
+                  limited to 31
+========  ======  =====================================================================
+
+Halo
+~~~~
+
+The kernel is symmetric in both axes and on the diagonal, so a zone of eight bins (zone z holds
+bins 8z to 8z + 7) has six 8-bit coefficients, one for each class of window offset (dr, dc):
+
+=======  =====================  =========
+class    offsets                positions
+=======  =====================  =========
+k00      (0, 0)                 1
+k01      (0, ±1), (±1, 0)       4
+k02      (0, ±2), (±2, 0)       4
+k11      (±1, ±1)               4
+k12      (±1, ±2), (±2, ±1)     8
+k22      (±2, ±2)               4
+=======  =====================  =========
+
+For output pixel (r, c) and bin b in zone z, let A_x(b) be the sum of the amplitudes of the valid
+seeds at offsets of class x whose return bin equals b (at most 8 x 511, 12 bits). Then
+
+* halo(b) = (k00 A_00 + k01 A_01 + k02 A_02 + k11 A_11 + k12 A_12 + k22 A_22) >> ``HALO_SHIFT``
+* out(b) = max(0, in(b) - halo(b))
+
+The sum needs 22 bits (25 x 255 x 511). A seed outside the frame is invalid: rows -2 and -1,
+the rows after the frame's last, and columns -2, -1, 256 and 257.
+
+Raster timer
+~~~~~~~~~~~~
+
+A raster timer in ``hf_input`` starts at an accepted start of frame and then runs on the
+committed ``LINE_PERIOD`` alone. It counts line slots L = 0, 1, 2, ... and, in each, pixel slots
+s = 0 to 257 of eight phases. Slots 256 and 257 are blank and let the last two columns leave on
+the same schedule as the rest. Output row r is computed in line slot r + 2 and output pixel c in
+pixel slot c + 2, once the seed of pixel c + 2 is known.
+
+A frame of H rows uses line slots 0 to H + 1. Slots H and H + 1 are the flush slots, in which no
+input is expected and the last two rows leave. An input error in line slot e ends the frame early
+with the rows that were complete (interface specification, Raster errors), and the same rule then
+applies with H equal to the number of complete rows. After the flush slots the timer is idle, and
+only then is a new start of frame accepted.
+
+The latency of every bin is 2 x ``LINE_PERIOD`` + 34 cycles, in every slice and every frame.
+
+Units
+-----
+
+================  =====  ======================================================================  ==============
+unit              level  contents                                                                cells (est.)
+================  =====  ======================================================================  ==============
+hf_input          top    port registers, raster timer, schedule and marker checks, slice fan-out  1,200
+hf_seed_detect    top    threshold compares, lowest saturated bin, count, pile-up lookup          2,000
+hf_seed_buffer    top    4 x 512x16 SRAMs, six line slots, column read with bypass, edge masks    1,500
+hf_regs           top    AXI4-Lite slave and register file (clk_axi)                              3,500
+hf_config         top    core copies of the tables, commit handshake, status, config bus          3,000
+hf_merge          top    output register and beat assembly                                          800
+bs_hist_buffer    slice  write assembly, 3 x 512x64 SRAMs, read register, look-ahead              3,500
+bs_window         slice  5 x 5 window of seed records                                             1,200
+bs_kernel         slice  staged and active coefficients of the slice's two zones                    500
+bs_lane x L       slice  one bin per cycle: class sums, products, halo, clamp                     5,000 each
+================  =====  ======================================================================  ==============
+
+The lane count L (``NUM_LANES``) may be 2 or 4. Any other value breaks the beat order, because a
+lane count that does not divide the 16 bins of a slice mixes bins of two lane cycles in one beat.
+With L = 2 a slice finishes a pixel in eight cycles; with L = 4 in four, and its output register
+still paces one beat per cycle. L is set at the first synthesis to the value that brings the
+whole design nearest 77,000 cells, and both counts are reported in the run record.
+
+Wrappers: ``hf_sram_512x16`` and ``hf_sram_512x64`` tie the BIST port off, set the bit mask to all
+ones and A_DLY to 1; ``hf_clock_gate`` wraps sg13g2_slgcp_1 with its test enable on ``scan_en``;
+``hf_reset_sync`` is the two-flop reset synchronizer with its test-mode bypass.
+
+Schedule
+--------
+
+Times below are port cycles relative to U, the cycle in which beat 0 of pixel 0 of line slot L
+is (or would be) at the input port. A register "at t" holds its value during cycle t, that is,
+it was loaded at the rising edge that starts cycle t. The input at the port in cycle t is
+sampled at the edge that ends it.
+
+Top
+~~~
+
+====================  ======================  ========================================================
+register              time                    contents
+====================  ======================  ========================================================
+input register        U + 8s + k + 1          beat k of input pixel s
+seed detector         U + 8s + 9              lowest saturated bin and count of pixel s
+seed record           U + 8s + 10             record of (L, s); written to seed line slot L mod 6
+seed column           U + 8s + 11             ``win_col``: records of rows L-4 to L, column s, masked
+ctl register          U + 8c + k + 7          ``ctl_*`` for output pixel (L-2, c), beat k
+output register       U + 8c + k + 34         output pixel (L-2, c), beat k
+====================  ======================  ========================================================
+
+The seed column is produced for every pixel slot 0 to 257 (``win_valid`` for one cycle). The four
+stored rows of column s are read from SRAM at phases 3 to 6 of slot s; the newest row is taken
+from the seed record register. Rows below 0 and columns 256 and 257 are masked to invalid. The
+seed record is written at phase 2 of slot s + 1 for slots s = 0 to 255 in every line slot of the
+frame, flush slots included, so the rows after the last one hold invalid records.
+
+The threshold test of a start-of-frame beat uses the newly committed threshold, because the copy
+happens at the edge that ends that beat's cycle in the input register (interface specification,
+Commit).
+
+Slice ports
+~~~~~~~~~~~
+
+The top drives every ``bin_slice`` input and takes every output at these times. Only
+``hist_*`` passes logic on the way (the schedule check in ``hf_input``); the rest leave top
+registers directly.
+
+==============  =====================  ===============================================================
+ports           time at the port       contents
+==============  =====================  ===============================================================
+hist_*          U + 8s + k + 1         ``hist_valid`` high for an accepted beat k of input pixel s;
+                                       ``hist_beat`` = k, ``hist_addr`` = {L mod 2, s},
+                                       ``hist_bins`` = the slice's 24 bits of the beat
+win_*           U + 8s + 11            ``win_valid`` for one cycle in every pixel slot s = 0 to 257;
+                                       ``win_col[16i + 15 : 16i]`` = record of row L - 4 + i, column s
+ctl_*           U + 8c + k + 7         ``ctl_valid`` for output pixel (L - 2, c), c = 0 to 255, beat k;
+                                       ``ctl_beat`` = k; markers as on the output stream
+cfg_*           after a commit         see Config bus
+out_*           U + 8c + k + 33        output pixel (L - 2, c), beat k; zero while ``out_valid`` is low
+==============  =====================  ===============================================================
+
+``ctl_*`` runs only in the line slots that produce an output row (L = 2 to H + 1), and ``rst_n``
+comes from the top's core reset synchronizer.
+
+Slice schedule
+~~~~~~~~~~~~~~
+
+============================  ======================  ==================================================
+step                          time                    notes
+============================  ======================  ==================================================
+slice input registers         port time + 1           every ``bin_slice`` input
+histogram read request        U + 8c + 9              row L-2, column c, address {(L-2) mod 2, c}
+histogram write request       U + 8c + 10             row L, column c, same address, if all 8 beats valid
+read register                 U + 8c + 11             straight from the SRAM pins
+look-ahead 1, 2               U + 8c + 19, + 27
+bin pair shift register       U + 8c + 31 + k         bins 2k and 2k + 1 of (L-2, c)
+window register               U + 8c + 29 to + 36     columns c-2 to c+2, centre (L-2, c)
+lane stage A                  U + 8c + 30 + k         compare, mask and class sums
+lane stage B                  U + 8c + 31 + k         six products
+lane stage C                  U + 8c + 32 + k         sum, shift, subtract, clamp
+slice output register         U + 8c + 33 + k         ``out_*``
+============================  ======================  ==================================================
+
+The histogram of pixel (r, c) is read just before row r + 2 overwrites it, 22 cycles before its
+first bins are used. Three pixels are therefore held in
+registers at once: the read register and two look-ahead words, and the shift register that feeds
+the lanes. With the write assembly this is 960 flip-flops per slice.
+
+With L = 2, lane 0 takes the even bin of pair k and lane 1 the odd one. Pairs 0 to 3 are zone 2q and
+pairs 4 to 7 zone 2q + 1.
+
+Config bus
+~~~~~~~~~~
+
+After a commit ``hf_config`` sends 25 words to all slices on ``cfg_*``, one a cycle, starting in
+the cycle after the copy:
+
+=========  =============================================
+cfg_addr   cfg_data
+=========  =============================================
+3z         k01 (15:8), k00 (7:0) of zone z
+3z + 1     k11 (15:8), k02 (7:0)
+3z + 2     k22 (15:8), k12 (7:0)
+24         ``HALO_SHIFT`` (3:0)
+=========  =============================================
+
+Slice q keeps the words of zones 2q and 2q + 1 and the shift in a staging copy (``slice_id``
+gives q). Its active copy takes the staging copy when ``ctl_sof`` reaches the slice's input
+register, two line periods after the start of frame that caused the commit. The previous
+frame's last lane operation is long finished by then, so a frame never mixes two settings.
+
+Latency
+~~~~~~~
+
+The longest chain starts when beat 7 of input pixel (r + 2, c + 2) is at the port, 23 cycles after
+beat 0 of pixel (r, c) entered. From there: input register 1, seed detector 2, seed record 3, seed
+column 4, slice input 5, window 6, lane stages 7 to 9, slice output 10 and output register 11, so
+output beat 0 of (r, c) leaves 34 cycles after its input beat, plus two line periods. The
+specification allows 37, and the three cycles in hand are not used.
+
+Memories
+--------
+
+=====================  ==============================  =====  ===================================================  =======================
+memory                 macro                           count  organization                                         accesses per pixel
+=====================  ==============================  =====  ===================================================  =======================
+seed line buffer       RM_IHPSG13_1P_512x16_c2_bm_bist  4     line slot m = L mod 6 in SRAM m mod 4, half m div 4  4 reads, 1 write
+histogram line buffer  RM_IHPSG13_1P_512x64_c2_bm_bist  12    3 per slice, word = 16 bins x 12 bits = 192 bits     1 read, 1 write each
+=====================  ==============================  =====  ===================================================  =======================
+
+The macros' clock-to-output at the slow corner is 6.3 to 6.6 ns of the 8.68 ns period, so read data
+go straight into registers at the SRAM pins. Their input hold (about 1.05 ns on A_DIN and 0.8 ns on
+A_ADDR) exceeds a flip-flop's clock-to-output (about 0.4 ns), so the SRAM clock pins are clocked
+early against the registers around them, which also helps the read path, and delay cells pay
+the rest (budget: 2,000 cells in all).
+
+Clocks, resets and modes
+------------------------
+
+=========  ===============  ========  ==============================================================
+clock      port             period    notes
+=========  ===============  ========  ==============================================================
+clk_core   clk_core (west)  8.68 ns   forwarded by the front end, every core register
+clk_axi    clk_axi (south)  17.36 ns  clk_core divided by 2 outside the block, rising edges aligned
+                                      at the registers, timed with clk_core, no exception between
+shift      both clock ports 40 ns     scan shift at 25 MHz, each domain on chains of its own
+=========  ===============  ========  ==============================================================
+
+* Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
+  domain; ``test_mode`` bypasses the synchronizers.
+* Registers that the other clock domain reads take their domain's synchronized reset
+  synchronously, so that a reset of one domain alone changes them only at a clock edge, which
+  normal setup and hold checks cover. Ready and valid outputs are cleared at once.
+* Both clock trees at the top, and the branch to the east column, are built to one insertion
+  delay that matches the slices' internal clock latency, at both corners.
+* Modes: ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1). Full
+  scan; top chains 0 to 7 are the slices' (two each), 8 to 10 the top's core domain and 11 its AXI
+  domain.
+
+Floorplan
+---------
+
+The die is about 3.68 x 1.84 mm at the planned size: 3.52 mm2 of standard cells and SRAMs at
+52% starting utilization, in a 2:1 outline. It is fixed at RTL freeze from the synthesized area.
+
+* Slices are horizontal strips of about 3.0 x 0.42 mm, stacked north to south with plain channels
+  of at most 35 um, all placed R0. Data cross each slice from its west edge to its east edge.
+* In a slice the three 512x64 SRAMs (784.5 x 191.3 um) lie in a row along the north edge, 2,353 um
+  long, pins facing south into the logic band. The lanes and window take the east end and the band
+  under the eastern SRAM, about 0.45 mm2. The write assembly and look-ahead registers lie under
+  the SRAM pins.
+* The west column (about 0.45 mm) holds the input registers at the west pins, the seed detector,
+  the four 512x16 SRAMs with pins facing the logic, ``hf_config``, and ``hf_regs`` at its south
+  end beside the AXI pins. The east column (about 0.12 mm) holds ``hf_merge`` and the output
+  registers at the east pins.
+* Slices route Metal1 to Metal5. Their grid has Metal1 rails, TopMetal1 vertical straps (the
+  slice's supply pins) and Metal5 straps across the SRAMs' Metal4 supply pins.
+* The top routes signals up to TopMetal1 and keeps TopMetal2 for power. Its own regions get
+  Metal1 rails, TopMetal1 straps and Metal5 straps over the seed SRAMs. TopMetal2 runs
+  horizontally over the whole die and joins the top's straps and the slices' TopMetal1 pins.
+
+Budgets
+-------
+
+===========================================  ==========================================================
+item                                         figure
+===========================================  ==========================================================
+core period, slow corner 1.08 V 125 C, OCV   8.68 ns, 5%; setup uncertainty 0.26 ns, hold 0.05 ns
+hold                                         also at the fast corner
+hist_in_* input delay                        3.5 ns max, 0 min
+hist_out_* output delay                      4.3 ns max, 0 min
+s_axi_*, irq                                 9.5 ns in and out, on clk_axi
+scan ports in shift                          10 ns in and out, on the 40 ns clock
+static IR drop                               3% per rail: 2.0% inside a slice, 1.0% in the top's grid
+latency                                      2 x LINE_PERIOD + 34, equal in all slices (limit 37)
+throughput                                   one pixel per 8 cycles
+cells                                        16,000 per slice and 13,000 at the top, 77,000 in all (est.)
+===========================================  ==========================================================
