@@ -1,0 +1,2 @@
+check_run $::env(FLOW_CHECKS)
+source $::env(FLOW_SCRIPT)

@@ -1,0 +1,97 @@
+# KIT
+# The views are those that the sign-off reads: the flow's copy of the kit where it has one, else the kit's own.
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_DIR)/$(3)/$(1)/$(2))
+TECH_LEF := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+CELL_LEF := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(call view,lef,$(master).lef,sg13g2_sram))
+SLOW_LIBS := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+             $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_slow_1p08V_125C.lib,sg13g2_sram))
+TYPICAL_LIBS := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
+                $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_typ_1p20V_25C.lib,sg13g2_sram))
+
+THREADS ?= 8
+BUILD ?= build
+
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* \
+                  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+
+$(BUILD)/synth-%/files.f: designs/%.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+# block, extra Liberty files, black boxes
+define synthesis_rules
+$(BUILD)/synth-$(1)/netlist.v: $(BUILD)/synth-$(1)/files.f $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null) \
+                               constraints/$(1)_func.sdc constraints/$(1)_ports.sdc constraints/derates.sdc tools/synth.tcl $(2)
+	rm -rf $(BUILD)/synth-$(1)/stages
+	SYNTH_LIBS="$(SLOW_LIBS) $(2)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF) $(SRAM_LEFS) $(3)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(GATESYN) tools/synth.tcl $(1) $(BUILD)/synth-$(1)/files.f constraints/$(1)_func.sdc $(BUILD)/synth-$(1) $(THREADS) "$(4)" \
+	  > $(BUILD)/synth-$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/synth-$(1)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth-$(1)/synth.log
+endef
+
+# LAYOUT
+LAYPNR ?= laypnr
+LAYPNR_FLAGS := --no-guess
+# The strip's timing model cannot tell which of its pins switch together, or what its tied pins hold.
+# The top's resets are asynchronous inputs under a delay limit with no input delay; the flow's own
+# constraint check still names any other port without one.
+LAYPNR_ALLOW_hawkfish := --allow STA-3792,STA-3793,STA-9760
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+
+# The hook names the checks by which a stage passes. Before the tree, setup and hold are not judged,
+# scan inputs are open from the swap until the chains are stitched, and the rails reach
+# the cells only once they are legal. Limits wait for the clock trees, since an unbuffered clock net
+# breaks slew and pulse width.
+STAGE_CHECKS_floorplan := clocked timed
+STAGE_CHECKS_pdn := power_grid clocked timed
+STAGE_CHECKS_scan := power_grid clocked
+STAGE_CHECKS_global := clocked timed
+STAGE_CHECKS_place := placement power_grid clocked timed
+
+# block, stage, script, inputs
+define layout_stage
+$(BUILD)/$(1)/$(2).odb: $(4) flow/$(1)/$(3).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_func.sdc constraints/$(1)_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
+	mkdir -p $(BUILD)/$(1)/logs
+	FLOW_THREADS=$(THREADS) FLOW_SCRIPT=flow/$(1)/$(3).tcl FLOW_CHECKS="$(STAGE_CHECKS_$(3))" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+endef
+
+# block, view script, corner
+define view_rule
+$(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/5_place.odb flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_views.sdc tools/layout_stage.tcl
+	mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_SCRIPT=flow/$(1)/$(2).tcl FLOW_CHECKS="" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/$(2)_$(3).log; exit 1)
+endef
+
+# block, database, fault script
+define run_check
+CHECK_BLOCK=$(1) CHECK_DB=$(2) CHECK_FAULT=$(3) $(LAYPNR) -exit scripts/check_floorplan.tcl
+endef
+
+# EQUIVALENCE
+EQCHECK ?= eqcheck
+EQUIVALENCE_WALL_S ?= 1800
+
+# block, netlist, clocks
+define equivalence_rules
+$(BUILD)/equivalence-$(1)/verdict.txt: $(2) $(BUILD)/synth-$(1)/netlist.v tools/equivalence_job.sh
+	rm -rf $(BUILD)/equivalence-$(1)
+	mkdir -p $(BUILD)/equivalence-$(1)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
+	  -o $(BUILD)/equivalence-$(1)/in/reference.v $$$$(cat $(BUILD)/synth-$(1)/files.f) > $(BUILD)/equivalence-$(1)/reference.log 2>&1 \
+	  || (tail -20 $(BUILD)/equivalence-$(1)/reference.log; exit 1)
+	cp -r $(BUILD)/synth-$(1)/stages $(BUILD)/equivalence-$(1)/in/stages
+	python3 tools/remove_ports.py scan_out < $(2) > $(BUILD)/equivalence-$(1)/in/netlist.v
+	sh tools/equivalence_job.sh $(1) "$(TYPICAL_LIBS)" "$(3)" $(THREADS) $(EQUIVALENCE_WALL_S) > $(BUILD)/equivalence-$(1)/job.yaml
+	cd $$$$(realpath $(BUILD)/equivalence-$(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$$$?; tail -5 eqcheck.log; echo "eqcheck exit $$$$status" > verdict.txt; exit $$$$status
+endef
