@@ -1,0 +1,90 @@
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count $::env(FLOW_THREADS)
+
+# The views that the sign-off reads: the flow's copy of the kit where it has one, else the kit's own.
+proc view_file {kind name library} {
+    set copy $::platform_dir/$kind/$name
+    expr {[file exists $copy] ? $copy : "$::kit_dir/$library/$kind/$name"}
+}
+
+# Reads the technology, the cells and the macros' abstracts.
+proc read_layout_views {macro_lefs} {
+    read_lef [view_file lef sg13g2_tech.lef sg13g2_stdcell]
+    read_lef [view_file lef sg13g2_stdcell.lef sg13g2_stdcell]
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+}
+
+# Reads the named corners of the cells and macros.
+proc read_timing_views {corners macro_libs} {
+    set files {
+        slow sg13g2_stdcell_slow_1p08V_125C.lib
+        typ sg13g2_stdcell_typ_1p20V_25C.lib
+        fast sg13g2_stdcell_fast_1p32V_m40C.lib
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$options [view_file lib [dict get $files $corner] sg13g2_stdcell]
+        foreach lib [dict get $macro_libs $corner] {
+            read_liberty {*}$options $lib
+        }
+    }
+}
+
+# The SRAMs' abstracts, and their Liberty files by corner.
+proc sram_views {masters} {
+    set lefs {}
+    set libs {slow {} typ {} fast {}}
+    foreach master $masters {
+        lappend lefs [view_file lef $master.lef sg13g2_sram]
+        dict lappend libs slow [view_file lib ${master}_slow_1p08V_125C.lib sg13g2_sram]
+        dict lappend libs typ [view_file lib ${master}_typ_1p20V_25C.lib sg13g2_sram]
+        dict lappend libs fast [view_file lib ${master}_fast_1p32V_m55C.lib sg13g2_sram]
+    }
+    return [list $lefs $libs]
+}
+
+# Wire values for timing before extraction.
+proc set_wire_values {} {
+    source $::platform_dir/setRC.tcl
+}
+
+# Tracks on the cells' grid: 0.48 um across vertical layers, 0.42 um across horizontal ones.
+proc make_routing_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+proc load_stage {name} {
+    read_db $::build_dir/$name.odb
+    read_sdc $::sdc_file
+    set_wire_values
+}
+
+proc set_layout_dont_use {} {
+    set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+}
+
+proc report_timing_summary {prefix} {
+    file mkdir [file dirname $prefix]
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $prefix.setup.rpt
+    report_checks -path_delay min -group_path_count 10 > $prefix.hold.rpt
+    report_design_area > $prefix.area.rpt
+    set wns [format %.3f [worst_slack -max]]
+    set tns [format %.3f [total_negative_slack -max]]
+    puts "timing: setup worst slack $wns ns, total negative slack $tns ns"
+    report_design_area
+}
