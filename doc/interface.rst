@@ -88,9 +88,12 @@ Output
 ~~~~~~
 
 Every bin leaves a fixed time after it entered. Beat k of pixel c of line r, accepted at edge
-n = n0 + r x LP + 8c + k, leaves corrected at edge n + 2 x LP + 34, with the same markers. Output
-row r therefore appears during input line r + 2, and the last two rows during the two line periods
-after the frame. All rows 0 to H - 1 of a frame leave, each with all 256 pixels.
+n = n0 + r x LP + 8c + k, leaves corrected at edge n + 2 x LP + 33, with the same markers, so the
+receiver samples it at edge n + 2 x LP + 34. Output row r therefore appears during input line
+r + 2, and the last two rows during the two line periods after the frame. All rows 0 to H - 1 of
+a frame leave, each with all 256 pixels. The output markers are those of the accepted input beats,
+so a frame ended by a raster error has no ``hist_out_eof``. At the shortest line period the last
+two beats of a frame leave just after the block has become idle.
 
 While ``hist_out_valid`` is low, ``hist_out_data`` and the output markers are zero. Neither stream
 can be stalled.
@@ -105,6 +108,9 @@ is a raster error at the edge where it is seen:
 * a beat between lines (``hist_in_valid`` high where none is expected), such as an early line
   start or an extra beat;
 * a marker that differs from the rule above on a beat, including a start of frame inside a frame.
+
+A start-of-frame beat with a wrong marker besides ``hist_in_sof`` is accepted as a start of frame
+and is then a raster error in line 0.
 
 A raster error sets ``STATUS.RASTER_ERR`` and ends the frame. The rows that were complete (all
 2,048 beats accepted) still leave on schedule: if the error is seen in line e at or before its
@@ -129,8 +135,9 @@ Seeds and correction
 
 The correction is defined in the design plan (Function): seed records, the six kernel classes,
 the zone of a bin and the halo formula. A seed is valid only when the pixel's eight beats were
-accepted and at least one bin is at or above ``SAT_THRESHOLD``. Rows -2 and -1, the two rows after
-the frame's last complete row, and columns -2, -1, 256 and 257 hold no valid seed.
+accepted and at least one bin is at or above ``SAT_THRESHOLD``. Rows -2 and -1, the rows of the
+flush lines and columns -2, -1, 256 and 257 hold no valid seed. After a raster error in line e,
+the seeds of line e recorded before the error stay valid (see Raster errors).
 
 Registers
 ---------
@@ -169,7 +176,8 @@ bit  name            access  domain  set by
 8    COMMIT_PENDING  RO      AXI     a commit was requested and its handshake is not finished
 9    DEFAULTS        RO      core    the core runs its reset tables: set by a core reset,
                                      cleared by a commit
-10   BUSY            RO      core    a frame is in progress or flushing
+10   BUSY            RO      core    a frame is in progress or flushing: set at edge n0 + 1,
+                                     cleared at the idle edge
 ===  ==============  ======  ======  ===========================================================
 
 ``irq`` is high while (STATUS[2:0] & IRQ_ENABLE[2:0]) is not zero, one ``clk_axi`` edge later.
@@ -192,7 +200,10 @@ AXI4-Lite behaviour
 * Responses: OKAY; SLVERR for a write to a table register or to COMMIT while
   ``STATUS.COMMIT_PENDING`` is set, and for a write that would set ``LINE_PERIOD`` below 2,080
   (the register keeps its value); DECERR for an address outside the map, with read data zero.
-  Writes to ID and to the read-only STATUS bits are ignored with OKAY.
+  Writes to ID and to the read-only STATUS bits are ignored with OKAY. The SLVERR of a pending
+  commit takes precedence over the other checks, and the ``LINE_PERIOD`` bound is checked on the
+  value after the strobes are merged. A COMMIT write with bit 0 low, or with ``wstrb[0]`` low,
+  does nothing and returns OKAY.
 
 Commit
 ------
@@ -282,7 +293,8 @@ top's core domain and 11 through its AXI domain.
 Figures from the testbench
 --------------------------
 
-* ``latency_cycles``: for each checked bin, the edge at which it leaves minus the edge at which it
-  was accepted, minus 2 x LP. Printed only when it is the same for every checked bin.
+* ``latency_cycles``: for each checked bin, the edge at which the receiver samples it at the
+  output minus the edge at which it was accepted, minus 2 x LP (34 by the rule above). Printed only
+  when it is the same for every checked bin.
 * ``cycles_per_pixel``: for each complete output line, the number of edges from its first beat to
   its last beat plus one, divided by 256.

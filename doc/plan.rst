@@ -131,7 +131,7 @@ seed detector         U + 8s + 9              lowest saturated bin and count of 
 seed record           U + 8s + 10             record of (L, s); written to seed line slot L mod 6
 seed column           U + 8s + 11             ``win_col``: records of rows L-4 to L, column s, masked
 ctl register          U + 8c + k + 7          ``ctl_*`` for output pixel (L-2, c), beat k
-output register       U + 8c + k + 34         output pixel (L-2, c), beat k
+output register       U + 8c + k + 34         output pixel (L-2, c), beat k, at the port
 ====================  ======================  ========================================================
 
 The seed column is produced for every pixel slot 0 to 257 (``win_valid`` for one cycle). The four
