@@ -102,7 +102,7 @@ bs_kernel         slice  staged and active coefficients of the slice's two zones
 bs_lane x L       slice  one bin per cycle: class sums, products, halo, clamp                     5,000 each
 ================  =====  ======================================================================  ==============
 
-The lane count L (``NUM_LANES``) may be 2 or 4. Any other value breaks the beat order, because a
+The lane count L (``NUM_LANES``) may be 2 or 4, and is 4. Any other value breaks the beat order, because a
 lane count that does not divide the 16 bins of a slice mixes bins of two lane cycles in one beat.
 With L = 2 a slice finishes a pixel in eight cycles; with L = 4 in four, and its output register
 still paces one beat per cycle. L is set at the first synthesis to the value that brings the
@@ -171,6 +171,9 @@ comes from the top's core reset synchronizer.
 Slice schedule
 ~~~~~~~~~~~~~~
 
+The slice runs four lanes (L = 4). Lane cycle m = 0 to 3 takes bins 4m to 4m + 3 of the slice's
+16, so a pixel is finished in four cycles, and the lanes hold their operands in the other four.
+
 ============================  ======================  ==================================================
 step                          time                    notes
 ============================  ======================  ==================================================
@@ -179,21 +182,24 @@ histogram read request        U + 8c + 9              row L-2, column c, address
 histogram write request       U + 8c + 10             row L, column c, same address, if all 8 beats valid
 read register                 U + 8c + 11             straight from the SRAM pins
 look-ahead 1, 2               U + 8c + 19, + 27
-bin pair shift register       U + 8c + 31 + k         bins 2k and 2k + 1 of (L-2, c)
+bin shift register            U + 8c + 31 + m         bins 4m to 4m + 3 of (L-2, c)
 window register               U + 8c + 29 to + 36     columns c-2 to c+2, centre (L-2, c)
-lane stage A                  U + 8c + 30 + k         compare, mask and class sums
-lane stage B                  U + 8c + 31 + k         six products
-lane stage C                  U + 8c + 32 + k         sum, shift, subtract, clamp
-slice output register         U + 8c + 33 + k         ``out_*``
+lane stage A                  U + 8c + 30 + m         compare, mask and class sums
+lane stage B                  U + 8c + 31 + m         six products
+lane stage C                  U + 8c + 32 + m         sum, shift, subtract, clamp
+result buffer                 U + 8c + 33 to + 39     four bin pairs waiting for their beat
+slice output register         U + 8c + 33 + k         ``out_*``, bin pair k
 ============================  ======================  ==================================================
 
 The histogram of pixel (r, c) is read just before row r + 2 overwrites it, 22 cycles before its
-first bins are used. Three pixels are therefore held in
-registers at once: the read register and two look-ahead words, and the shift register that feeds
-the lanes. With the write assembly this is 960 flip-flops per slice.
+first bins are used. Three pixels are therefore held in registers at once: the read register and
+two look-ahead words, and the shift register that feeds the lanes. With the write assembly this
+is 960 flip-flops per slice.
 
-With L = 2, lane 0 takes the even bin of pair k and lane 1 the odd one. Pairs 0 to 3 are zone 2q and
-pairs 4 to 7 zone 2q + 1.
+Lane cycles 0 and 1 are zone 2q, 2 and 3 zone 2q + 1. Bin pair 0 goes from lanes 0 and 1 straight
+to the output register; the other pairs wait in the result buffer (96 flip-flops) and leave one
+a cycle, so the output times do not depend on L. With L = 2 the two lanes take bin pair k in lane
+cycle k, need no result buffer, and keep the same output times.
 
 Config bus
 ~~~~~~~~~~

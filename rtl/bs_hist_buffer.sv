@@ -1,6 +1,6 @@
 // Two-line histogram buffer of the slice's 16 bins with a three-pixel look-ahead.
 module bs_hist_buffer #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
