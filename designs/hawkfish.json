@@ -20,25 +20,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "clk_axi", "period_ns": 17.36, "target_ns": 17.36}
+    {
+      "port": "clk_core",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hawkfish_tb",
-    "files": ["model/hf_model.sv", "tb/hawkfish_tb_pkg.sv", "tb/hawkfish_tb.sv"],
+    "files": [
+      "model/hf_model.sv",
+      "tb/hawkfish_tb_pkg.sv",
+      "tb/hawkfish_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=registers",
+      "+test=raster",
+      "+test=borders",
+      "+test=halo",
+      "+test=tables"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hf_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/hawkfish_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hawkfish_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
