@@ -7,6 +7,9 @@ TECH_LEF := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 CELL_LEF := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(call view,lef,$(master).lef,sg13g2_sram))
+CELL_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(call view,gds,$(master).gds,sg13g2_sram))
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 SLOW_LIBS := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
              $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_slow_1p08V_125C.lib,sg13g2_sram))
 TYPICAL_LIBS := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
@@ -42,6 +45,12 @@ LAYPNR_FLAGS := --no-guess
 # The top's resets are asynchronous inputs under a delay limit with no input delay; the flow's own
 # constraint check still names any other port without one.
 LAYPNR_ALLOW_hawkfish := --allow STA-3792,STA-3793,STA-9760
+# The tree builds the latency set on the SRAMs' clock pins as skew, and says that it took that latency off.
+# Stages that load the slow and fast corners together end with checks that time the first, the slow one.
+LAYPNR_ALLOW_cts := --allow CTS-9357,STA-1556
+# The router holds no step for the technology LEF's density, current density and preferred via
+# enclosure rules, which the sign-off's decks and grid check judge instead.
+LAYPNR_ALLOW_route := --allow STA-1556,DRT-9890
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
 # The hook names the checks by which a stage passes. Before the tree, setup and hold are not judged,
@@ -53,19 +62,21 @@ STAGE_CHECKS_pdn := power_grid clocked timed
 STAGE_CHECKS_scan := power_grid clocked
 STAGE_CHECKS_global := clocked timed
 STAGE_CHECKS_place := placement power_grid clocked timed
+STAGE_CHECKS_cts := placement power_grid clocked timed
+STAGE_CHECKS_route := placement power_grid clocked timed routed route_violations antennas
 
 # block, stage, script, inputs
 define layout_stage
 $(BUILD)/$(1)/$(2).odb: $(4) flow/$(1)/$(3).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_func.sdc constraints/$(1)_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
 	mkdir -p $(BUILD)/$(1)/logs
 	FLOW_THREADS=$(THREADS) FLOW_SCRIPT=flow/$(1)/$(3).tcl FLOW_CHECKS="$(STAGE_CHECKS_$(3))" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) $(LAYPNR_ALLOW_$(3)) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
 # block, view script, corner
 define view_rule
-$(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/5_place.odb flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_views.sdc tools/layout_stage.tcl
+$(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/final.def flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_views.sdc tools/layout_stage.tcl
 	mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_SCRIPT=flow/$(1)/$(2).tcl FLOW_CHECKS="" \
 	  $(LAYPNR) $(LAYPNR_FLAGS) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
