@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: all synth bin_slice hawkfish views equivalence check-floorplan check-floorplan-placed check-floorplan-fault ci-flow clean-layout
+.PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault ci-flow clean-layout
 all: hawkfish
 
 # SIMULATION
@@ -15,13 +15,28 @@ $(eval $(call synthesis_rules,bin_slice,,,))
 $(eval $(call synthesis_rules,hawkfish,$(BUILD)/bin_slice/views/bin_slice_slow.lib,$(BUILD)/bin_slice/views/bin_slice.lef,bin_slice))
 synth: $(BUILD)/synth-bin_slice/netlist.v $(BUILD)/synth-hawkfish/netlist.v
 
+# GDS
+# block, macro LEF files, macro GDS files. The macros' files come first, so that the standard cells
+# inside the strip and those of the top are one set of cells.
+define stream_rule
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/stream_gds.py $(3)
+	klayout -zz -r scripts/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(2)" \
+	  -rd gds="$(3) $(CELL_GDS)" -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ > $(BUILD)/$(1)/logs/stream.log 2>&1 \
+	  || (grep -v BLOCKAGE $(BUILD)/$(1)/logs/stream.log | tail -20; exit 1)
+	grep '^stream:' $(BUILD)/$(1)/logs/stream.log
+endef
+
 # PARTITION LAYOUT
 $(eval $(call layout_stage,bin_slice,1_floorplan,floorplan,$(BUILD)/synth-bin_slice/netlist.v))
 $(eval $(call layout_stage,bin_slice,2_pdn,pdn,$(BUILD)/bin_slice/1_floorplan.odb))
 $(eval $(call layout_stage,bin_slice,3_scan,scan,$(BUILD)/bin_slice/2_pdn.odb))
 $(eval $(call layout_stage,bin_slice,4_global,global,$(BUILD)/bin_slice/3_scan.odb))
 $(eval $(call layout_stage,bin_slice,5_place,place,$(BUILD)/bin_slice/4_global.odb))
-bin_slice: $(BUILD)/bin_slice/5_place.odb
+$(eval $(call layout_stage,bin_slice,6_cts,cts,$(BUILD)/bin_slice/5_place.odb))
+$(eval $(call layout_stage,bin_slice,7_route,route,$(BUILD)/bin_slice/6_cts.odb))
+$(BUILD)/bin_slice/final.def: $(BUILD)/bin_slice/7_route.odb
+$(eval $(call stream_rule,bin_slice,$(SRAM_LEFS),$(SRAM_GDS)))
+bin_slice: $(BUILD)/bin_slice/final.gds
 
 # PARTITION VIEWS
 $(eval $(call view_rule,bin_slice,views,slow))
@@ -37,7 +52,18 @@ $(eval $(call layout_stage,hawkfish,2_pdn,pdn,$(BUILD)/hawkfish/1_floorplan.odb)
 $(eval $(call layout_stage,hawkfish,3_scan,scan,$(BUILD)/hawkfish/2_pdn.odb))
 $(eval $(call layout_stage,hawkfish,4_global,global,$(BUILD)/hawkfish/3_scan.odb))
 $(eval $(call layout_stage,hawkfish,5_place,place,$(BUILD)/hawkfish/4_global.odb))
-hawkfish: $(BUILD)/hawkfish/5_place.odb
+$(eval $(call layout_stage,hawkfish,6_cts,cts,$(BUILD)/hawkfish/5_place.odb))
+$(eval $(call layout_stage,hawkfish,7_route,route,$(BUILD)/hawkfish/6_cts.odb))
+$(BUILD)/hawkfish/final.def: $(BUILD)/hawkfish/7_route.odb
+$(eval $(call stream_rule,hawkfish,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bin_slice.lef,$(BUILD)/bin_slice/final.gds $(SRAM_GDS)))
+hawkfish: $(BUILD)/hawkfish/final.gds
+
+# PICTURES
+# The TopMetal1 and TopMetal2 straps (GDS layers 126 and 134) are left out of the pictures.
+runs/%_layout.png: $(BUILD)/%/final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ \
+	  -rd width=1200 -rd hide="126 134"
+pictures: runs/bin_slice_layout.png runs/hawkfish_layout.png
 
 # EQUIVALENCE
 $(eval $(call equivalence_rules,bin_slice,$(BUILD)/bin_slice/4_global.v,clk))
@@ -65,3 +91,4 @@ ci-flow: $(BUILD)/bin_slice/4_global.odb check-floorplan equivalence
 
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice
+include tools/simulation.mk

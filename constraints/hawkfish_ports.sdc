@@ -14,10 +14,21 @@ set_output_delay {*}$core_outside -max 4.3 [get_ports hist_out_*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports hist_out_*]
 
 # AXI4-LITE AND INTERRUPT
-set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+# Address bits 1:0 drive nothing. Their delay counts from the clock's edge, because an input that
+# drives nothing and counts from a reference pin is taken for an unconstrained endpoint.
+set axi_unused {s_axi_awaddr[1] s_axi_awaddr[0] s_axi_araddr[1] s_axi_araddr[0]}
+set axi_inputs {}
+foreach port [get_ports -filter "direction == input" s_axi_*] {
+    if {[get_full_name $port] ni $axi_unused} {
+        lappend axi_inputs $port
+    }
+}
+set axi_unused [get_ports $axi_unused]
 set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
 set_input_delay {*}$axi_outside -max 9.5 $axi_inputs
 set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
+set_input_delay -clock clk_axi -max 9.5 $axi_unused
+set_input_delay -clock clk_axi -min 0.0 $axi_unused
 set_output_delay {*}$axi_outside -max 9.5 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 

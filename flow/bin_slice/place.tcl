@@ -2,11 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 4_global
 set_layout_dont_use
+release_guides
 estimate_parasitics -placement
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
@@ -14,7 +15,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 
 # SETUP REPAIR
 repair_timing -setup

@@ -7,9 +7,18 @@ source $flow_dir/common/floorplan.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/grid.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/routing.tcl
 
-# Layout steps time setup at the slow corner; each timing view is written in a session of its own corner.
-set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+# Placement times setup at the slow corner. The tree and routing stages load the slow and fast corners
+# together for repair, and each timing view is written in a session of its own corner.
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners $::env(FLOW_CORNER)
+} elseif {[info exists repair_corners]} {
+    set corners $repair_corners
+} else {
+    set corners slow
+}
 lassign [sram_views RM_IHPSG13_1P_512x64_c2_bm_bist] macro_lefs macro_libs
 set macro_orientations {RM_IHPSG13_1P_512x64_c2_bm_bist R0}
 read_timing_views $corners $macro_libs

@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set sdc_file constraints/bin_slice_views.sdc
-load_stage 5_place
-estimate_parasitics -placement
+load_stage final
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 # TIMING VIEW
 set corner [lindex $corners 0]
 file mkdir $build_dir/views
+report_clock_arrivals clk
 write_timing_model -library_name bin_slice_$corner -cell_name bin_slice $build_dir/views/bin_slice_$corner.lib
 
 # ABSTRACT

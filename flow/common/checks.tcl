@@ -78,3 +78,14 @@ proc check_supplies {} {
         check_power_grid -net $net
     }
 }
+
+# Stops the run ahead of detailed routing where setup or hold misses by more than the given slack,
+# since the router cannot win that back and takes the longest of all steps.
+proc stop_if_missed {limit} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "before detailed routing: setup worst slack %.3f ns, hold worst slack %.3f ns" $setup $hold]
+    if {$setup < -$limit || $hold < -$limit} {
+        error "timing: missed by more than $limit ns on global routes, not worth a detailed route"
+    }
+}

@@ -46,6 +46,19 @@ proc guide_cells {name patterns boxes} {
     puts "floorplan: $count cells held in region $name"
 }
 
+# Drops the guide regions once global placement has used them. The legalizer keeps every cell outside
+# a group out of a region, so repair and clock tree buffers would otherwise stand at its border.
+proc release_guides {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        puts "floorplan: region [$region getName] released"
+        odb::dbRegion_destroy $region
+    }
+}
+
 # Keeps a band at the SRAM's pin edge, beyond its keep-out, half free for the hold delay cells of its inputs.
 proc keep_pin_room {inst halo band} {
     set box [$inst getBBox]

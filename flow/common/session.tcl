@@ -63,6 +63,13 @@ proc make_routing_tracks {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# Extracts the routed wires with the flow's rules and times the design by them.
+proc read_extracted_wires {spef} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
@@ -86,5 +93,14 @@ proc report_timing_summary {prefix} {
     set wns [format %.3f [worst_slack -max]]
     set tns [format %.3f [total_negative_slack -max]]
     puts "timing: setup worst slack $wns ns, total negative slack $tns ns"
+    set scenes [sta::scenes]
+    if {[llength $scenes] > 1} {
+        foreach scene $scenes {
+            set corner [$scene name]
+            puts [format "timing at %s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f)" $corner \
+                [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+                [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+        }
+    }
     report_design_area
 }

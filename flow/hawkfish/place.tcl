@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
@@ -14,7 +14,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 
 # SETUP REPAIR
 repair_timing -setup

@@ -7,13 +7,22 @@ source $flow_dir/common/floorplan.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/grid.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/routing.tcl
 
-# Layout steps time setup at the slow corner, with the strip's placed timing view.
-set corners slow
+# Placement times setup at the slow corner, with the strip's routed timing views. The tree and routing
+# stages load the slow and fast corners together for repair.
+if {[info exists repair_corners]} {
+    set corners $repair_corners
+} else {
+    set corners slow
+}
 set slice_views build/bin_slice/views
 lassign [sram_views RM_IHPSG13_1P_512x16_c2_bm_bist] macro_lefs macro_libs
 lappend macro_lefs $slice_views/bin_slice.lef
-dict lappend macro_libs slow $slice_views/bin_slice_slow.lib
+foreach corner {slow typ fast} {
+    dict lappend macro_libs $corner $slice_views/bin_slice_$corner.lib
+}
 set macro_orientations {RM_IHPSG13_1P_512x16_c2_bm_bist {R0 MX} bin_slice R0}
 read_timing_views $corners $macro_libs
 

@@ -1,0 +1,37 @@
+set repair_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 5_place
+set_layout_dont_use
+estimate_parasitics -placement
+
+# CLOCK TREE
+# The SRAMs' clock pins are built 0.8 ns ahead of the registers. Their input hold (1.05 ns on A_DIN,
+# 0.8 ns on A_ADDR at the slow corner) exceeds a flip-flop's clock-to-output by about 0.65 ns, and the
+# read path into the read register gains the same time.
+set sram_clock_pins [clock_pins_of RM_IHPSG13_1P_512x64_c2_bm_bist A_CLK]
+set_clock_latency -0.8 $sram_clock_pins
+clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
+
+# PORT BUDGETS
+# Read again behind the tree, so that the port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_clock_arrivals clk
+
+# TIMING REPAIR
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_connect
+check_placement
+
+check_supplies
+check_constraints
+estimate_parasitics -placement
+report_clock_arrivals clk
+report_timing_summary $build_dir/reports/6_cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_stage 6_cts

@@ -1,0 +1,72 @@
+set repair_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+# The tree is built, so the port budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+load_stage 6_cts
+set_layout_dont_use
+
+# PORT ANTENNAS
+protect_input_ports sg13g2_antennanp
+detailed_placement
+global_connect
+check_placement
+
+# GLOBAL ROUTE
+set_routing_room Metal5
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/7_route.congestion.rpt
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/7_global_route
+
+# TIMING REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/7_global_repair
+stop_if_missed 0.05
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement
+
+# FILL
+# Plain fill cells only, placed before detailed routing: the kit's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/7_route.drc -verbose 1
+save_stage 7_route
+
+# REPAIR ON EXTRACTED WIRES
+# A net that the router leads round the SRAMs can come out far longer than its global route and break
+# a capacitance limit. Such nets are buffered and the changed ones routed again.
+read_extracted_wires $build_dir/7_route.spef
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_options
+detailed_placement
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $build_dir/reports/7_route.drc -verbose 1
+check_antennas -report_file $build_dir/reports/7_route.antenna.rpt
+
+check_supplies
+check_constraints
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# EXTRACTED TIMING
+# After the database and DEF are written, since extraction drops the router's patches.
+read_extracted_wires $build_dir/final.spef
+report_clock_arrivals clk
+report_timing_summary $build_dir/reports/7_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators
