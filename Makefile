@@ -89,6 +89,29 @@ check-floorplan-fault: $(BUILD)/bin_slice/4_global.odb
 # CONTINUOUS INTEGRATION
 ci-flow: $(BUILD)/bin_slice/4_global.odb check-floorplan equivalence
 
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-signoff ci-early signoff
+ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault ci-early
+
+ci-signoff:
+	$(SIGNOFF) run signoff/hawkfish.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish
+	$(SIGNOFF) run signoff/bin_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bin_slice
+
+# The strip is judged on its placed DEF, the top on its synthesized netlist.
+ci-early: $(BUILD)/bin_slice/4_global.odb $(BUILD)/synth-hawkfish/netlist.v
+	$(SIGNOFF) run signoff/bin_slice.toml --early $(BUILD)/bin_slice/4_global.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bin_slice
+	$(SIGNOFF) run signoff/hawkfish.toml --early $(BUILD)/synth-hawkfish/netlist.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-hawkfish
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off of each, then the project's own checks.
+signoff: bin_slice views hawkfish
+	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES)
+	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist
+
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice
 include tools/simulation.mk
+include tools/checks.mk

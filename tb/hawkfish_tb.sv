@@ -91,6 +91,9 @@ module hawkfish_tb;
   );
 
   // BENCH STATE
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 24;
+
   hf_block   model;
   tb_random  rng;                  // test sequence
   tb_random  rng_drive;            // histogram driver
@@ -122,6 +125,10 @@ module hawkfish_tb;
   longint    latency_min;
   longint    latency_max;
   longint    latency_count;
+  longint    slice_latency_min [SLICES];
+  longint    slice_latency_max [SLICES];
+  longint    slice_latency_count [SLICES];
+  longint    slice_beats_off [SLICES];  // valid beats whose slice bits differ from the model at their edge
   longint    line_first;
   int        line_beats;
   real       cycles_per_pixel_max;
@@ -175,6 +182,16 @@ module hawkfish_tb;
         $display("FIGURE latency_cycles %0d", latency_min);
       else
         fail($sformatf("latency not constant: %0d to %0d cycles over %0d bins", latency_min, latency_max, latency_count));
+    end
+    for (int q = 0; q < SLICES; q++) begin
+      if (slice_latency_count[q] == 0)
+        continue;
+      if (slice_beats_off[q] > 0)
+        fail($sformatf("slice %0d: %0d output beats differ from the model at their edge", q, slice_beats_off[q]));
+      else if (slice_latency_min[q] == slice_latency_max[q])
+        $display("slice %0d latency_cycles %0d", q, slice_latency_min[q]);
+      else
+        fail($sformatf("slice %0d latency not constant: %0d to %0d cycles", q, slice_latency_min[q], slice_latency_max[q]));
     end
     if (errors == 0)
       $display("BENCH PASS");
@@ -308,8 +325,10 @@ module hawkfish_tb;
   endfunction
 
   function automatic void measure(beat_t got);
+    beat_t expected;
     if (got.valid !== 1'b1)
       return;
+    expected = rst_core_n ? model.core.out : '0;
     if (latency_start.size() > 0) begin
       longint latency;
       // The receiver samples a beat one edge after it leaves.
@@ -319,6 +338,18 @@ module hawkfish_tb;
       if (latency_count == 0 || latency > latency_max)
         latency_max = latency;
       latency_count++;
+      // A slice's latency counts the beats in which its own bins are those expected at this edge.
+      for (int q = 0; q < SLICES; q++) begin
+        if (got.data[SLICE_BITS * q +: SLICE_BITS] !== expected.data[SLICE_BITS * q +: SLICE_BITS])
+          slice_beats_off[q]++;
+        else begin
+          if (slice_latency_count[q] == 0 || latency < slice_latency_min[q])
+            slice_latency_min[q] = latency;
+          if (slice_latency_count[q] == 0 || latency > slice_latency_max[q])
+            slice_latency_max[q] = latency;
+          slice_latency_count[q]++;
+        end
+      end
       latency_index++;
       if (latency_index == LINE_BEATS) begin
         void'(latency_start.pop_front());
@@ -1314,6 +1345,10 @@ module hawkfish_tb;
     read_busy = 0;
     latency_index = 0;
     latency_count = 0;
+    foreach (slice_latency_count[q]) begin
+      slice_latency_count[q] = 0;
+      slice_beats_off[q] = 0;
+    end
     line_beats = -1;
     lines_measured = 0;
     watchdog = 200000;
