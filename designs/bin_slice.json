@@ -24,7 +24,7 @@
   },
   "bench": {
     "top": "hawkfish_tb",
-    "instance": "dut.u_slice0",
+    "instance": "dut.g_slice[0].u_slice",
     "files": [
       "rtl/hf_reset_sync.sv",
       "rtl/hf_sram_512x16.sv",

@@ -59,3 +59,19 @@ input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched by the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the strip's reset comes synchronized from the top, so no synchronizer bypass inside it reads test_mode; the port stays in the partition's test interface"
+
+# The seed line buffer's SRAM is outside the strip; the top's bench needs its model.
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"

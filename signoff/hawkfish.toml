@@ -88,3 +88,35 @@ modes = ["shift"]
 output_ns = [0.0, 9.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched by the layout flow"
+
+# The kit's extra DRC rules run on one core and take over an hour on this die; they are left out
+# as at a release of a design of over 10,000 cells.
+[decks]
+extra_rules = false
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the core domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_axi_reset.stages"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the AXI domain's two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is 32 bits wide, so the byte address bits below the word are ignored"
