@@ -96,7 +96,7 @@ SIGNOFF_CORES ?= 8
 ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault ci-early
 
 ci-signoff:
-	$(SIGNOFF) run signoff/hawkfish.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish
+	$(SIGNOFF) run signoff/hawkfish.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bin_slice
 
 # The strip is judged on its placed DEF, the top on its synthesized netlist.

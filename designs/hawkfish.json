@@ -68,7 +68,8 @@
   "model": "model/hf_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "bin_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
