@@ -100,7 +100,7 @@ ci-signoff:
 	$(SIGNOFF) run signoff/bin_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bin_slice
 
 # The strip is judged on its placed DEF, the top on its synthesized netlist.
-ci-early: $(BUILD)/bin_slice/4_global.odb $(BUILD)/synth-hawkfish/netlist.v
+ci-early: $(BUILD)/bin_slice/4_global.odb $(BUILD)/synth-hawkfish/netlist.v $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/bin_slice.toml --early $(BUILD)/bin_slice/4_global.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bin_slice
 	$(SIGNOFF) run signoff/hawkfish.toml --early $(BUILD)/synth-hawkfish/netlist.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-hawkfish
 
