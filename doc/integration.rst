@@ -13,19 +13,19 @@ Views
 also runs the sign-off of both levels and the project's own checks. The hand-off views are all
 generated, never committed:
 
-===========  ===============================================  ==========================================
-view         file                                             made by
-===========  ===============================================  ==========================================
-GDS          build/hawkfish/final.gds                         KLayout stream of the routed DEF, with the
-                                                              strip's GDS and the kit's cells and SRAMs
-DEF          build/hawkfish/final.def                         routing stage
-netlist      build/hawkfish/final.v, build/bin_slice/final.v  routing stage (the strip is a black box in
-                                                              the top's netlist)
-SPEF         build/hawkfish/final.spef, bin_slice/final.spef  routing stage, nominal RC
-SDC          constraints/hawkfish_func.sdc, _shift.sdc        committed
-LEF, Liberty build/bin_slice/views/                           the strip's abstract and its slow, typical
-                                                              and fast timing views
-===========  ===============================================  ==========================================
+=============  ===============================================  ==========================================
+view           file                                             made by
+=============  ===============================================  ==========================================
+GDS            build/hawkfish/final.gds                         KLayout stream of the routed DEF, with the
+                                                                strip's GDS and the kit's cells and SRAMs
+DEF            build/hawkfish/final.def                         routing stage
+netlist        build/hawkfish/final.v, build/bin_slice/final.v  routing stage (the strip is a black box in
+                                                                the top's netlist)
+SPEF           build/hawkfish/final.spef, bin_slice/final.spef  routing stage, nominal RC
+SDC            constraints/hawkfish_func.sdc, _shift.sdc        committed
+LEF, Liberty   build/bin_slice/views/                           the strip's abstract and its slow, typical
+                                                                and fast timing views
+=============  ===============================================  ==========================================
 
 The top's own LEF and Liberty for the chip level are not built yet.
 

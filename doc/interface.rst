@@ -14,36 +14,36 @@ sampled by the receiver at edge n + 1. Every rising edge of ``clk_axi`` is also 
 Ports
 -----
 
-=====================  ====  =====  ========  ================================================
-port                   dir   width  clock     function
-=====================  ====  =====  ========  ================================================
-clk_core               in    1                core clock, 115.2 MHz
-rst_core_n             in    1                core reset, active low, asynchronous assertion
-hist_in_valid          in    1      clk_core  a beat is present
-hist_in_data           in    96     clk_core  eight 12-bit bins
-hist_in_sof            in    1      clk_core  first beat of a frame
-hist_in_sol            in    1      clk_core  first beat of a line
-hist_in_eol            in    1      clk_core  last beat of a line
-hist_in_eof            in    1      clk_core  last beat of a frame
-hist_out_valid         out   1      clk_core  a corrected beat is present
-hist_out_data          out   96     clk_core  eight corrected bins
-hist_out_sof           out   1      clk_core  markers, as at the input
-hist_out_sol           out   1      clk_core
-hist_out_eol           out   1      clk_core
-hist_out_eof           out   1      clk_core
-clk_axi                in    1                register clock, clk_core / 2, rising edges aligned
-rst_axi_n              in    1                register reset, active low, asynchronous assertion
-s_axi_aw*              in/out       clk_axi   awaddr[11:0], awvalid, awready
-s_axi_w*               in/out       clk_axi   wdata[31:0], wstrb[3:0], wvalid, wready
-s_axi_b*               in/out       clk_axi   bresp[1:0], bvalid, bready
-s_axi_ar*              in/out       clk_axi   araddr[11:0], arvalid, arready
-s_axi_r*               in/out       clk_axi   rdata[31:0], rresp[1:0], rvalid, rready
-irq                    out   1      clk_axi   interrupt, active high, level
-scan_en                in    1                scan shift enable; 0 in functional mode
-test_mode              in    1                bypasses the reset synchronizers; 0 in functional mode
-scan_in                in    12               scan chain inputs
-scan_out               out   12               scan chain outputs
-=====================  ====  =====  ========  ================================================
+=====================  ======  =====  ========  ================================================
+port                   dir     width  clock     function
+=====================  ======  =====  ========  ================================================
+clk_core               in      1                core clock, 115.2 MHz
+rst_core_n             in      1                core reset, active low, asynchronous assertion
+hist_in_valid          in      1      clk_core  a beat is present
+hist_in_data           in      96     clk_core  eight 12-bit bins
+hist_in_sof            in      1      clk_core  first beat of a frame
+hist_in_sol            in      1      clk_core  first beat of a line
+hist_in_eol            in      1      clk_core  last beat of a line
+hist_in_eof            in      1      clk_core  last beat of a frame
+hist_out_valid         out     1      clk_core  a corrected beat is present
+hist_out_data          out     96     clk_core  eight corrected bins
+hist_out_sof           out     1      clk_core  markers, as at the input
+hist_out_sol           out     1      clk_core
+hist_out_eol           out     1      clk_core
+hist_out_eof           out     1      clk_core
+clk_axi                in      1                register clock, clk_core / 2, rising edges aligned
+rst_axi_n              in      1                register reset, active low, asynchronous assertion
+s_axi_aw*              in/out         clk_axi   awaddr[11:0], awvalid, awready
+s_axi_w*               in/out         clk_axi   wdata[31:0], wstrb[3:0], wvalid, wready
+s_axi_b*               in/out         clk_axi   bresp[1:0], bvalid, bready
+s_axi_ar*              in/out         clk_axi   araddr[11:0], arvalid, arready
+s_axi_r*               in/out         clk_axi   rdata[31:0], rresp[1:0], rvalid, rready
+irq                    out     1      clk_axi   interrupt, active high, level
+scan_en                in      1                scan shift enable; 0 in functional mode
+test_mode              in      1                bypasses the reset synchronizers; 0 in functional mode
+scan_in                in      12               scan chain inputs
+scan_out               out     12               scan chain outputs
+=====================  ======  =====  ========  ================================================
 
 Every output is driven from a register. No output depends combinationally on an input.
 

@@ -87,20 +87,20 @@ The latency of every bin is 2 x ``LINE_PERIOD`` + 34 cycles, in every slice and 
 Units
 -----
 
-================  =====  ======================================================================  ==============
-unit              level  contents                                                                cells (est.)
-================  =====  ======================================================================  ==============
-hf_input          top    port registers, raster timer, schedule and marker checks, slice fan-out  1,200
-hf_seed_detect    top    threshold compares, lowest saturated bin, count, pile-up lookup          2,000
-hf_seed_buffer    top    4 x 512x16 SRAMs, six line slots, column read with bypass, edge masks    1,500
-hf_regs           top    AXI4-Lite slave and register file (clk_axi)                              3,500
-hf_config         top    core copies of the tables, commit handshake, status, config bus          3,000
-hf_merge          top    output register and beat assembly                                          800
-bs_hist_buffer    slice  write assembly, 3 x 512x64 SRAMs, read register, look-ahead              3,500
-bs_window         slice  5 x 5 window of seed records                                             1,200
-bs_kernel         slice  staged and active coefficients of the slice's two zones                    500
-bs_lane x L       slice  one bin per cycle: class sums, products, halo, clamp                     5,000 each
-================  =====  ======================================================================  ==============
+================  =====  ==========================================================================  ==============
+unit              level  contents                                                                    cells (est.)
+================  =====  ==========================================================================  ==============
+hf_input          top    port registers, raster timer, schedule and marker checks, slice fan-out      1,200
+hf_seed_detect    top    threshold compares, lowest saturated bin, count, pile-up lookup              2,000
+hf_seed_buffer    top    4 x 512x16 SRAMs, six line slots, column read with bypass, edge masks        1,500
+hf_regs           top    AXI4-Lite slave and register file (clk_axi)                                  3,500
+hf_config         top    core copies of the tables, commit handshake, status, config bus              3,000
+hf_merge          top    output register and beat assembly                                              800
+bs_hist_buffer    slice  write assembly, 3 x 512x64 SRAMs, read register, look-ahead                  3,500
+bs_window         slice  5 x 5 window of seed records                                                 1,200
+bs_kernel         slice  staged and active coefficients of the slice's two zones                        500
+bs_lane x L       slice  one bin per cycle: class sums, products, halo, clamp                         5,000 each
+================  =====  ==========================================================================  ==============
 
 The lane count L (``NUM_LANES``) may be 2 or 4, and is 4. Any other value breaks the beat order, because a
 lane count that does not divide the 16 bins of a slice mixes bins of two lane cycles in one beat.
@@ -233,12 +233,12 @@ specification allows 37, and the three cycles in hand are not used.
 Memories
 --------
 
-=====================  ==============================  =====  ===================================================  =======================
-memory                 macro                           count  organization                                         accesses per pixel
-=====================  ==============================  =====  ===================================================  =======================
-seed line buffer       RM_IHPSG13_1P_512x16_c2_bm_bist  4     line slot m = L mod 6 in SRAM m mod 4, half m div 4  4 reads, 1 write
-histogram line buffer  RM_IHPSG13_1P_512x64_c2_bm_bist  12    3 per slice, word = 16 bins x 12 bits = 192 bits     1 read, 1 write each
-=====================  ==============================  =====  ===================================================  =======================
+=====================  ================================  =====  ===================================================  =======================
+memory                 macro                             count  organization                                         accesses per pixel
+=====================  ================================  =====  ===================================================  =======================
+seed line buffer       RM_IHPSG13_1P_512x16_c2_bm_bist    4     line slot m = L mod 6 in SRAM m mod 4, half m div 4  4 reads, 1 write
+histogram line buffer  RM_IHPSG13_1P_512x64_c2_bm_bist    12    3 per slice, word = 16 bins x 12 bits = 192 bits     1 read, 1 write each
+=====================  ================================  =====  ===================================================  =======================
 
 The macros' clock-to-output at the slow corner is 6.3 to 6.6 ns of the 8.68 ns period, so read data
 go straight into registers at the SRAM pins. Their input hold (about 1.05 ns on A_DIN and 0.8 ns on
@@ -255,7 +255,7 @@ clock      port             period    notes
 clk_core   clk_core (west)  8.68 ns   forwarded by the front end, every core register
 clk_axi    clk_axi (south)  17.36 ns  clk_core divided by 2 outside the block, rising edges aligned
                                       at the registers, timed with clk_core, no exception between
-shift      both clock ports 40 ns     scan shift at 25 MHz, each domain on chains of its own
+shift      both ports       40 ns     scan shift at 25 MHz, each domain on chains of its own
 =========  ===============  ========  ==============================================================
 
 * Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
