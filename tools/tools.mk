@@ -79,7 +79,7 @@ define view_rule
 $(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/final.def flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_views.sdc tools/layout_stage.tcl
 	mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_SCRIPT=flow/$(1)/$(2).tcl FLOW_CHECKS="" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/logs/$(2)_$(3).log; exit 1)
 endef
 
