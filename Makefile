@@ -58,6 +58,19 @@ $(BUILD)/hawkfish/final.def: $(BUILD)/hawkfish/7_route.odb
 $(eval $(call stream_rule,hawkfish,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bin_slice.lef,$(BUILD)/bin_slice/final.gds $(SRAM_GDS)))
 hawkfish: $(BUILD)/hawkfish/final.gds
 
+# HAND-OFF VIEWS
+# The top's abstract and timing views, one corner a session, beside its GDS, netlist, SPEF and SDC.
+$(eval $(call view_rule,hawkfish,views,slow))
+$(eval $(call view_rule,hawkfish,views,typ))
+$(eval $(call view_rule,hawkfish,views,fast))
+$(BUILD)/hawkfish/views/hawkfish.lef: $(BUILD)/hawkfish/views/hawkfish_slow.lib
+HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/hawkfish/views/hawkfish_$(corner).lib) $(BUILD)/hawkfish/views/hawkfish.lef
+
+.PHONY: handoff
+handoff: $(BUILD)/hawkfish/final.gds $(HANDOFF_VIEWS)
+	ls -l $(BUILD)/hawkfish/final.gds $(BUILD)/hawkfish/final.v $(BUILD)/hawkfish/final.spef $(HANDOFF_VIEWS) \
+	  constraints/hawkfish_func.sdc constraints/hawkfish_shift.sdc
+
 # PICTURES
 # The TopMetal1 and TopMetal2 straps (GDS layers 126 and 134) are left out of the pictures.
 runs/%_layout.png: $(BUILD)/%/final.gds scripts/layout_picture.py

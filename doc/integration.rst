@@ -27,7 +27,10 @@ LEF, Liberty   build/bin_slice/views/                           the strip's abst
                                                                 and fast timing views
 =============  ===============================================  ==========================================
 
-The top's own LEF and Liberty for the chip level are not built yet.
+``make handoff`` builds the top's own abstract (``build/hawkfish/views/hawkfish.lef``) and its
+slow, typical and fast timing views (``hawkfish_CORNER.lib``), each corner in a session of its
+own, from the routed database and its extracted wires, and lists the hand-off files. These views
+were built once on the layout of commit 9277dd3; the sign-off has not judged them.
 
 Clocks
 ------

@@ -11,8 +11,11 @@ source $flow_dir/common/clock.tcl
 source $flow_dir/common/routing.tcl
 
 # Placement times setup at the slow corner, with the strip's routed timing views. The tree and routing
-# stages load the slow and fast corners together for repair.
-if {[info exists repair_corners]} {
+# stages load the slow and fast corners together for repair, and each hand-off view is written in a
+# session of its own corner.
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners $::env(FLOW_CORNER)
+} elseif {[info exists repair_corners]} {
     set corners $repair_corners
 } else {
     set corners slow

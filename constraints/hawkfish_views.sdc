@@ -1,0 +1,8 @@
+# The hand-off views leave out drivers and derates, which the chip applies to the block as a whole.
+
+# CLOCKS
+create_clock -name clk_core -period 8.68 [get_ports clk_core]
+create_clock -name clk_axi -period 17.36 [get_ports clk_axi]
+
+# LOADS
+set_load 0.01 [all_outputs]

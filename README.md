@@ -46,6 +46,7 @@ with 5% OCV unless the fast corner is named.
 |---|---|
 | `make ci` | the continuous-integration test: sign-off's lock, design, bench and mutants checks; synthesis and placement of `bin_slice` through global placement with the floorplan and scan check, its failing fault case, and the equivalence proof; the four-state reset check and its fault case; sign-off's early checks of both levels |
 | `make bin_slice`, `make views`, `make hawkfish` | each level from its RTL to `build/BLOCK/final.gds`, and the strip's LEF and timing views |
+| `make handoff` | the hand-off views of the top: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, and the project's own checks |
 | `make reset-check`, `make reset-check-netlist` | the four-state reset check on the RTL and on the synthesized netlists |
 | `make pictures` | the layout pictures in `runs/` |
