@@ -88,3 +88,14 @@ latency-netlist: $(ROUTED) $(BENCH_FILES)
 	cat $(LATENCY_DIR)/latency.txt
 	test $$(wc -l < $(LATENCY_DIR)/latency.txt) -eq 8
 	test $$(grep -c ' $(LATENCY_CYCLES)$$' $(LATENCY_DIR)/latency.txt) -eq 8
+
+# BUS REPORT
+# Ends, repeaters, layers and regions of every top-level bus, read from the routed top.
+BUS_DIR := $(BUILD)/bus-report
+
+.PHONY: bus-report
+bus-report: $(BUILD)/hawkfish/final.odb scripts/bus_report.tcl
+	mkdir -p $(BUS_DIR)
+	FLOW_THREADS=$(THREADS) BUS_BUILD=$(BUILD) BUS_REPORT=$(BUS_DIR)/bus_report.txt $(LAYPNR) -exit scripts/bus_report.tcl \
+	  > $(BUS_DIR)/bus_report.log 2>&1 || (tail -20 $(BUS_DIR)/bus_report.log; exit 1)
+	grep '^bus report:' $(BUS_DIR)/bus_report.log
