@@ -44,7 +44,7 @@ with 5% OCV unless the fast corner is named.
 
 | command | does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off's lock, design, bench and mutants checks; synthesis and placement of `bin_slice` through global placement with the floorplan and scan check, its failing fault case, and the equivalence proof; the four-state reset check and its fault case; sign-off's early checks of both levels |
+| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks; synthesis and placement of `bin_slice` through global placement with the floorplan and scan check, its failing fault case, and the equivalence proof; the four-state reset check and its fault case; sign-off's early checks of both levels |
 | `make bin_slice`, `make views`, `make hawkfish` | each level from its RTL to `build/BLOCK/final.gds`, and the strip's LEF and timing views |
 | `make handoff` | the hand-off views of the top: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, and the project's own checks |
@@ -74,6 +74,19 @@ The team tools, their versions and the step that each runs are listed in
 - [doc/bus_plan.rst](doc/bus_plan.rst): the top-level buses with their stations, repeaters and layers.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
 - [runs/runs.rst](runs/runs.rst): the table of runs, with a record of each run that decided something.
+
+## Open points
+
+- The IR drop figures assume ideal supplies at each level's pins; the chip grid above the
+  block's TopMetal2 pins is not included.
+- Hold uses 1,864 of the 2,000 delay cells budgeted, and the flat hold margin is +0.051 ns at the
+  fast corner, on the strips' SRAM data pins.
+- Ten mutants survive the bench; each is redundant logic that no port shows (run records of the
+  sign-off).
+- Two dead buffers per strip and four at the top are left on the tied scan outputs after chain
+  stitching, and 41 buffers of the clock, reset, scan enable and scan input sit in the channels
+  between the slices.
+- The outline is still the planned 3.68 x 1.84 mm; the frozen RTL gives 3.58 x 1.79 mm at 52%.
 
 ## RTL freeze
 
