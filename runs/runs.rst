@@ -21,4 +21,5 @@ sign-off 1, L = 4         bin_slice  sign-off FAIL   +0.364      0          +0.0
 sign-off 2, L = 4         bin_slice  sign-off PASS   +0.364      0          +0.071      0         0      378,310       signoff_bin_slice.rst
 sign-off 1, L = 4         hawkfish   sign-off PASS   +2.058      0          +0.083      0         0      228,580       signoff_hawkfish.rst
 flat timing, L = 4        both       GDS             +0.331      0          +0.051      -         -      -             flat_timing.rst
+clean make signoff        both       sign-off PASS   +0.331      0          +0.051      0         0      -             signoff_clean.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

@@ -14,17 +14,17 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status.** Whole sign-off runs of both levels ended in SIGNOFF PASS on the layout of commit
-9277dd3 (bin_slice 28 checks, hawkfish 30 checks, runs/signoff_bin_slice.rst and
-runs/signoff_hawkfish.rst), and the project's own checks pass on it. Those layouts were built
-stage by stage, not by one `make signoff` from a clean checkout, which is what signs the design
-off. The top's DRC leaves out the kit's extra rules, as a release run of a design of this size
-does; the strip's ran with them.
+**Status: signed off.** One `make signoff` from a clean checkout of commit 7551695 rebuilt both
+levels to GDS and ended in SIGNOFF PASS at both (bin_slice 29 checks, hawkfish 31), and the
+project's own checks passed: flat timing, scan shift through all twelve chains, the four-state
+reset check and the latency of each slice (runs/signoff_clean.rst). The top's DRC leaves out the
+kit's extra rules, as a release run of a design of this size does; the strip's ran with them.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in [runs/](runs/runs.rst)), on the
-layout of commit 9277dd3 with four lanes per slice. Timing is at the slow corner (1.08 V, 125 C)
+layout of commit 9277dd3 with four lanes per slice; the clean rebuild of commit 7551695 gave the
+same figures. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV unless the fast corner is named.
 
 | target (specification) | measured | where |
