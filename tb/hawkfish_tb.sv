@@ -636,7 +636,7 @@ module hawkfish_tb;
     read_busy = 0;
   endtask
 
-  // REGISTER HELPERS
+  // REGISTER ACCESS
 
   task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [1:0] expect_resp = RESP_OKAY,
                            logic [3:0] strb = 4'hF);
