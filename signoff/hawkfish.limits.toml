@@ -92,3 +92,16 @@ max = 37
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 3.331 mm2 of standard cells and SRAMs at 52% starting
+# utilization need a 6.41 mm2 core, about 3.58 x 1.79 mm, and the die adds the core margins.
+[[goal]]
+figure = "die_area_um2"
+min = 6400000
+max = 6560000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1

@@ -14,11 +14,11 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit 7551695 rebuilt both
-levels to GDS and ended in SIGNOFF PASS at both (bin_slice 29 checks, hawkfish 31), and the
-project's own checks passed: flat timing, scan shift through all twelve chains, the four-state
-reset check and the latency of each slice (runs/signoff_clean.rst). The top's DRC leaves out the
-kit's extra rules, as a release run of a design of this size does; the strip's ran with them.
+**Status: not signed off at the fixed outline.** The locked limits now hold the outline fixed at
+RTL freeze (die area 6.40 to 6.56 mm2, aspect ratio 1.9 to 2.1). The figures below are those of
+the planned 3.68 x 1.84 mm outline (6.77 mm2), which passed sign-off at both levels on a clean
+checkout of commit 7551695 (runs/signoff_clean.rst) but lies outside the new die-area goal. The
+top is not signed off until the new outline passes.
 
 ## Targets and results
 
