@@ -7,4 +7,8 @@ check_run $::env(FLOW_CHECKS)
 set tree_options {-max_skew 0.15 -latency_as_skew}
 set repair_options {-case_ports}
 
+# Hold repair pads only the ends that miss the margin. By default it also keeps slack in hand at ends
+# that meet it, which put hundreds of delay cells on the top's clock-domain crossings.
+set hold_options {-hold_missed_only}
+
 source $::env(FLOW_SCRIPT)

@@ -51,7 +51,7 @@ LAYPNR_ALLOW_cts := --allow CTS-9357,STA-1556
 # The router holds no step for the technology LEF's density, current density and preferred via
 # enclosure rules, which the sign-off's decks and grid check judge instead.
 LAYPNR_ALLOW_route := --allow STA-1556,DRT-9890
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(filter-out flow/common/constraints.tcl,$(wildcard flow/common/*.tcl))
 
 # The hook names the checks by which a stage passes. Before the tree, setup and hold are not judged,
 # scan inputs are open from the swap until the chains are stitched, and the rails reach
@@ -83,10 +83,22 @@ $(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/final.def flow/$(1)/$(2).tcl fl
 	  || (tail -30 $(BUILD)/$(1)/logs/$(2)_$(3).log; exit 1)
 endef
 
+# block, mode
+define constraints_rule
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.def flow/common/constraints.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
+	mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	FLOW_THREADS=$(THREADS) FLOW_BLOCK=$(1) FLOW_MODE=$(2) FLOW_CORNER=slow FLOW_SCRIPT=flow/common/constraints.tcl FLOW_CHECKS="" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/constraints_$(2).log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/constraints_$(2).log; exit 1)
+endef
+
 # block, database, fault script
 define run_check
-CHECK_BLOCK=$(1) CHECK_DB=$(2) CHECK_FAULT=$(3) $(LAYPNR) -exit scripts/check_floorplan.tcl
+CHECK_BLOCK=$(1) CHECK_DB=$(2) CHECK_FAULT=$(3) CHECK_PARTITION_AREA=$(4) CHECK_STAGE=$(5) $(LAYPNR) -exit scripts/check_floorplan.tcl
 endef
+
+# Cells and SRAMs of one partition at synthesis, scaled by a factor, from the synthesis results.
+partition_area = $$(awk -v scale=$(1) '$$1 == "area" { print $$2 * scale }' $(BUILD)/synth-bin_slice/results.txt)
 
 # EQUIVALENCE
 EQCHECK ?= eqcheck
