@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault ci-flow clean-layout
+.PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault check-floorplan-top check-floorplan-top-fault ci-flow clean-layout
 all: hawkfish
 
 # SIMULATION
@@ -35,6 +35,7 @@ $(eval $(call layout_stage,bin_slice,5_place,place,$(BUILD)/bin_slice/4_global.o
 $(eval $(call layout_stage,bin_slice,6_cts,cts,$(BUILD)/bin_slice/5_place.odb))
 $(eval $(call layout_stage,bin_slice,7_route,route,$(BUILD)/bin_slice/6_cts.odb))
 $(BUILD)/bin_slice/final.def: $(BUILD)/bin_slice/7_route.odb
+	test -s $@
 $(eval $(call stream_rule,bin_slice,$(SRAM_LEFS),$(SRAM_GDS)))
 bin_slice: $(BUILD)/bin_slice/final.gds
 
@@ -55,6 +56,7 @@ $(eval $(call layout_stage,hawkfish,5_place,place,$(BUILD)/hawkfish/4_global.odb
 $(eval $(call layout_stage,hawkfish,6_cts,cts,$(BUILD)/hawkfish/5_place.odb))
 $(eval $(call layout_stage,hawkfish,7_route,route,$(BUILD)/hawkfish/6_cts.odb))
 $(BUILD)/hawkfish/final.def: $(BUILD)/hawkfish/7_route.odb
+	test -s $@
 $(eval $(call stream_rule,hawkfish,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bin_slice.lef,$(BUILD)/bin_slice/final.gds $(SRAM_GDS)))
 hawkfish: $(BUILD)/hawkfish/final.gds
 
@@ -65,11 +67,31 @@ $(eval $(call view_rule,hawkfish,views,typ))
 $(eval $(call view_rule,hawkfish,views,fast))
 $(BUILD)/hawkfish/views/hawkfish.lef: $(BUILD)/hawkfish/views/hawkfish_slow.lib
 HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/hawkfish/views/hawkfish_$(corner).lib) $(BUILD)/hawkfish/views/hawkfish.lef
+$(foreach block,bin_slice hawkfish,$(foreach mode,func shift,$(eval $(call constraints_rule,$(block),$(mode)))))
+
+# Each level's set in a folder of its own, with the checksums and the commit that built it. The strip
+# goes as a hardened partition with its port budgets.
+HANDOFF_DIR_OUT := $(BUILD)/handoff
+define handoff_set
+$(HANDOFF_DIR_OUT)/$(1)/MANIFEST: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+                                 $(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
+	cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_*.lib $(BUILD)/$(1)/views/$(1)_func.sdc $(BUILD)/$(1)/views/$(1)_shift.sdc $$(@D)/
+	for corner in slow typ fast; do cp $(BUILD)/$(1)/final_$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef; done
+	cp constraints/$(1)_ports.sdc $$(@D)/$(1)_budgets.sdc
+	(echo "commit $$$$(git rev-parse HEAD)$$$$(git diff --quiet HEAD -- . ':!runs' || echo ' with uncommitted changes')"; \
+	  cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST)) > $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(eval $(call handoff_set,bin_slice))
+$(eval $(call handoff_set,hawkfish))
 
 .PHONY: handoff
-handoff: $(BUILD)/hawkfish/final.gds $(HANDOFF_VIEWS)
-	ls -l $(BUILD)/hawkfish/final.gds $(BUILD)/hawkfish/final.v $(BUILD)/hawkfish/final.spef $(HANDOFF_VIEWS) \
-	  constraints/hawkfish_func.sdc constraints/hawkfish_shift.sdc
+handoff: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish/MANIFEST
+	cat $^
 
 # PICTURES
 # The TopMetal1 and TopMetal2 straps (GDS layers 126 and 134) are left out of the pictures.
@@ -99,8 +121,22 @@ check-floorplan-fault: $(BUILD)/bin_slice/4_global.odb
 	grep -q 'is MX, not R0' $(BUILD)/checks/floorplan_fault.log
 	grep -q 'port out_valid is on the west edge' $(BUILD)/checks/floorplan_fault.log
 
+# The top's floorplan at its starting netlist, with the partition's synthesized area in each slice.
+# Scan chains are judged after global placement, where they are stitched.
+check-floorplan-top: $(BUILD)/hawkfish/1_floorplan.odb $(BUILD)/hawkfish/4_global.odb
+	$(call run_check,hawkfish,$(BUILD)/hawkfish/1_floorplan.odb,,$(call partition_area,1.0),floorplan)
+	$(call run_check,hawkfish,$(BUILD)/hawkfish/4_global.odb,,,placed)
+
+# The check must fail on a widened channel and on a partition area taken at half.
+check-floorplan-top-fault: $(BUILD)/hawkfish/1_floorplan.odb
+	mkdir -p $(BUILD)/checks
+	! $(call run_check,hawkfish,$(BUILD)/hawkfish/1_floorplan.odb,tests/cases/floorplan_fault_top.tcl,$(call partition_area,0.5),floorplan) > $(BUILD)/checks/floorplan_fault_top.log 2>&1
+	grep -E '^FAIL' $(BUILD)/checks/floorplan_fault_top.log
+	grep -q 'channel of 42.68 um' $(BUILD)/checks/floorplan_fault_top.log
+	grep -q 'flat starting utilization .* is not within' $(BUILD)/checks/floorplan_fault_top.log
+
 # CONTINUOUS INTEGRATION
-ci-flow: $(BUILD)/bin_slice/4_global.odb check-floorplan equivalence
+ci-flow: $(BUILD)/bin_slice/4_global.odb check-floorplan check-floorplan-top check-floorplan-top-fault equivalence
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -122,9 +158,10 @@ ci-early: $(BUILD)/bin_slice/4_global.odb $(BUILD)/synth-hawkfish/netlist.v $(SL
 signoff: bin_slice views hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES)
-	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist
+	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault
 
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice
 include tools/simulation.mk
 include tools/checks.mk
+include tools/handoff.mk

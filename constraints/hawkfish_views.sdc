@@ -4,5 +4,10 @@
 create_clock -name clk_core -period 8.68 [get_ports clk_core]
 create_clock -name clk_axi -period 17.36 [get_ports clk_axi]
 
+# MODE
+# The views time the functional mode, with the scan enable and test mode low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # LOADS
 set_load 0.01 [all_outputs]

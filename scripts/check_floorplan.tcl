@@ -1,6 +1,6 @@
 set targets {
     bin_slice {
-        die {3000.0 420.0}
+        die {3000.0 419.58}
         macros {RM_IHPSG13_1P_512x64_c2_bm_bist {count 3 orientation R0 edge north}}
         halo {4.8 3.78}
         pin_room 50
@@ -11,7 +11,8 @@ set targets {
         scan_chains 2
     }
     hawkfish {
-        die {3680.16 1839.6}
+        die {3600.0 1800.0}
+        flat_utilization {52.0 1.0}
         macros {
             RM_IHPSG13_1P_512x16_c2_bm_bist {count 4 orientation {R0 MX} edge west}
             bin_slice {count 4 orientation R0 channel 35.0}
@@ -102,6 +103,14 @@ dict for {master wanted} [dict get $target macros] {
             }
         }
         puts "channels between $master: [expr {[llength $insts] - 1}] checked"
+        foreach inst $insts {
+            lassign [box_um [$inst getBBox]] x0 y0
+            set rows [expr {($y0 - [lindex $core 1]) / 3.78}]
+            set sites [expr {($x0 - [lindex $core 0]) / 0.48}]
+            if {abs($rows - round($rows)) > 0.001 || abs($sites - round($sites)) > 0.001} {
+                fault [format "%s stands off the row and site grid at (%.2f, %.2f)" [$inst getName] $x0 $y0]
+            }
+        }
     }
 }
 
@@ -159,6 +168,36 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization: %.1f%% of the core outside macros and keep-outs (%.0f um2 of cells)" $utilization $cell_area]
 if {$utilization > [dict get $target max_utilization]} {
     fault [format "utilization %.1f%% is over %.1f%%" $utilization [dict get $target max_utilization]]
+}
+
+# FLAT STARTING UTILIZATION
+# Cells and SRAMs of both levels over the top's core, on the synthesized netlists. The partition's
+# area comes from its synthesis; the top's own cells are those of its floorplan database.
+set stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "" ? $::env(CHECK_STAGE) : "placed"}]
+if {[dict exists $target flat_utilization] && $stage eq "placed"} {
+    puts "flat starting utilization: judged on the floorplan database only"
+} elseif {[dict exists $target flat_utilization]} {
+    if {![info exists ::env(CHECK_PARTITION_AREA)] || ![string is double -strict $::env(CHECK_PARTITION_AREA)]} {
+        error "flat starting utilization: no partition area given"
+    }
+    lassign [dict get $target flat_utilization] wanted tolerance
+    set partitions 0
+    set own_macros 0.0
+    foreach {name insts} $macros {
+        foreach macro $insts {
+            if {![string match RM_* $name]} {
+                incr partitions
+            } else {
+                set own_macros [expr {$own_macros + [um [[$macro getMaster] getWidth]] * [um [[$macro getMaster] getHeight]]}]
+            }
+        }
+    }
+    set flat_area [expr {$cell_area + $own_macros + $partitions * $::env(CHECK_PARTITION_AREA)}]
+    set flat [expr {100.0 * $flat_area / $core_area}]
+    puts [format "flat starting utilization: %.1f%% (%.0f um2 of cells and SRAMs in %.0f um2 of core, %d partitions)" $flat $flat_area $core_area $partitions]
+    if {abs($flat - $wanted) > $tolerance} {
+        fault [format "flat starting utilization %.1f%% is not within %.1f points of %.1f%%" $flat $tolerance $wanted]
+    }
 }
 
 # ROUTING LAYERS
@@ -256,55 +295,60 @@ if {$wrong > 5} {
 }
 
 # SCAN
-# The net that drives a pin, followed back through buffers and pairs of inverters.
-proc source_net {net} {
-    set inverted 0
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# Chains are stitched after the first global placement, so the floorplan database has none yet.
+if {$stage eq "floorplan"} {
+    puts "scan: not judged before the chains are stitched"
+} else {
+    # The net that drives a pin, followed back through buffers and pairs of inverters.
+    proc source_net {net} {
+        set inverted 0
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            set master [[$driver getMaster] getName]
+            if {[string match sg13g2_inv_* $master]} {
+                set inverted [expr {!$inverted}]
+            } elseif {![string match sg13g2_buf_* $master]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
-        if {$driver eq ""} break
-        set master [[$driver getMaster] getName]
-        if {[string match sg13g2_inv_* $master]} {
-            set inverted [expr {!$inverted}]
-        } elseif {![string match sg13g2_buf_* $master]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
+        expr {$inverted ? "NULL" : $net}
     }
-    expr {$inverted ? "NULL" : $net}
-}
 
-set plain 0
-set scan 0
-set enable [[$block findBTerm scan_en] getNet]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_dfrbp* $master]} { incr plain }
-    if {[string match sg13g2_sdfrbp* $master]} {
-        incr scan
-        if {[source_net [[$inst findITerm SCE] getNet]] ne $enable} { fault "[$inst getName] does not take scan_en" }
-        if {[[$inst findITerm SCD] getNet] eq "NULL"} { fault "[$inst getName] is on no chain" }
+    set plain 0
+    set scan 0
+    set enable [[$block findBTerm scan_en] getNet]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_dfrbp* $master]} { incr plain }
+        if {[string match sg13g2_sdfrbp* $master]} {
+            incr scan
+            if {[source_net [[$inst findITerm SCE] getNet]] ne $enable} { fault "[$inst getName] does not take scan_en" }
+            if {[[$inst findITerm SCD] getNet] eq "NULL"} { fault "[$inst getName] is on no chain" }
+        }
     }
-}
-if {$plain} {
-    fault "$plain flip-flops have no scan"
-}
-set chains 0
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set net [source_net $net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} { incr chains }
+    if {$plain} {
+        fault "$plain flip-flops have no scan"
     }
-}
-puts "scan: $scan scan flip-flops, $chains chains end on a scan flip-flop"
-if {$chains != [dict get $target scan_chains]} {
-    fault "$chains chains are stitched, not [dict get $target scan_chains]"
+    set chains 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set net [source_net $net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} { incr chains }
+        }
+    }
+    puts "scan: $scan scan flip-flops, $chains chains end on a scan flip-flop"
+    if {$chains != [dict get $target scan_chains]} {
+        fault "$chains chains are stitched, not [dict get $target scan_chains]"
+    }
 }
 
 if {[llength $faults]} {

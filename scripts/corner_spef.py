@@ -2,7 +2,7 @@ import sys
 
 # The flow's extraction rules are nominal only. Max RC (slow corner) and min RC (fast corner) take
 # their capacitance times 1.12 and 0.88, as the sign-off does; resistance stays nominal.
-CAPACITANCE_FACTORS = {"slow": 1.12, "fast": 0.88}
+CAPACITANCE_FACTORS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 
 
 def main():

@@ -6,11 +6,13 @@ set_layout_dont_use
 estimate_parasitics -placement
 
 # CLOCK TREE
-# The SRAMs' clock pins are built 0.8 ns ahead of the registers. Their input hold (1.05 ns on A_DIN,
-# 0.8 ns on A_ADDR at the slow corner) exceeds a flip-flop's clock-to-output by about 0.65 ns, and the
-# read path into the read register gains the same time.
+# The SRAMs' clock pins are built 1.0 ns ahead of the registers. Their input hold (0.99 ns on A_DIN
+# at the slow corner, 0.39 ns at the fast one) exceeds a flip-flop's clock-to-output (0.32 and
+# 0.13 ns). The tree gives about 0.4 of the advance at the fast corner, and 0.8 ns left the fast
+# corner 0.02 ns short of the hold margin, with delay cells on 77 data pins. The read path into the
+# read register gains the same time, and the SRAM inputs keep over 4.5 ns of setup slack.
 set sram_clock_pins [clock_pins_of RM_IHPSG13_1P_512x64_c2_bm_bist A_CLK]
-set_clock_latency -0.8 $sram_clock_pins
+set_clock_latency -1.0 $sram_clock_pins
 clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 
 # PORT BUDGETS
@@ -23,7 +25,7 @@ report_clock_arrivals clk
 # TIMING REPAIR
 repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05 {*}$hold_options
 detailed_placement
 global_connect
 check_placement

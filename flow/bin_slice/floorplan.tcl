@@ -7,8 +7,8 @@ read_sdc $sdc_file
 set_wire_values
 
 # OUTLINE
-# The strip is 3000 x 420 um with 108 rows; the rows keep to the die's 3.78 um row grid.
-initialize_floorplan -die_area {0 0 3000 420} -core_area {4.8 3.78 2995.2 412.02} -site CoreSite
+# The strip is 3000 x 419.58 um, 111 rows of the top's 3.78 um grid, with 108 rows inside.
+initialize_floorplan -die_area {0 0 3000 419.58} -core_area {4.8 3.78 2995.2 412.02} -site CoreSite
 make_routing_tracks
 set_routing_layers -signal Metal2-Metal5
 

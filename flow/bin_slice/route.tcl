@@ -19,13 +19,19 @@ estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/7_global_route
 
 # TIMING REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# Closing the session reroutes the changed nets, and in congested places a repaired net can come back
+# longer than repair priced it. Repair then runs again, three rounds at most.
+foreach round {1 2 3} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05 {*}$hold_options
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "repair round %d on global routes: setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
+    if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} break
+}
 report_timing_summary $build_dir/reports/7_global_repair
 stop_if_missed 0.05
 
@@ -45,11 +51,14 @@ save_stage 7_route
 
 # REPAIR ON EXTRACTED WIRES
 # A net that the router leads round the SRAMs can come out far longer than its global route and break
-# a capacitance limit. Such nets are buffered and the changed ones routed again.
+# a capacitance limit, and the routed clock trees can differ from their global routes by 0.1 ns, which
+# breaks hold on short paths between trees. Such nets are buffered, such ends padded, and the changed
+# nets routed again.
 read_extracted_wires $build_dir/7_route.spef
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 {*}$repair_options
+repair_timing -hold -hold_margin 0.03 {*}$hold_options
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -69,4 +78,5 @@ write_verilog $build_dir/final.v
 read_extracted_wires $build_dir/final.spef
 report_clock_arrivals clk
 report_timing_summary $build_dir/reports/7_route
+stop_if_routed_missed
 report_check_types -max_slew -max_capacitance -max_fanout -violators

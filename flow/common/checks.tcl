@@ -89,3 +89,12 @@ proc stop_if_missed {limit} {
         error "timing: missed by more than $limit ns on global routes, not worth a detailed route"
     }
 }
+
+# Stops the run where the routed design misses setup or hold on its extracted wires.
+proc stop_if_routed_missed {} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    if {$setup < 0.0 || $hold < 0.0} {
+        error [format "timing: the routed design misses, setup %.3f ns, hold %.3f ns" $setup $hold]
+    }
+}

@@ -40,13 +40,12 @@ proc report_clock_arrivals {clocks} {
     }
 }
 
-# Mean arrival of a clock at its registers, outside macros, midway between early and late.
-proc mean_register_arrival {clock corner} {
+# Mean arrival of a clock at the given clock pins, midway between early and late.
+proc mean_arrival {clock pins corner} {
     set head "($clock ^) r "
     set total 0.0
     set count 0
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[is_block_pin $pin]} continue
+    foreach pin $pins {
         with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
         set at [string first $head $text]
         if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
@@ -57,37 +56,73 @@ proc mean_register_arrival {clock corner} {
     expr {$count ? $total / $count : 0.0}
 }
 
-# Delays the tree of a clock at its port with a chain of buffers, one at a time, for as long as that
-# brings its registers' mean arrival nearer to the reference clock's at every corner. A chain from an
-# earlier call is taken out first. The estimate command times each step.
-proc match_tree_latency {clock reference buffer estimate} {
+# Clock pins of a clock's registers, outside macros.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![is_block_pin $pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Clock pins of the registers that drive the given output ports.
+proc output_register_clock_pins {ports} {
+    set pins {}
+    foreach start [get_fanin -to $ports -startpoints_only -flat] {
+        if {[get_property $start direction] eq "input" && ![is_block_pin $start]} {
+            lappend pins $start
+        }
+    }
+    return $pins
+}
+
+# Clock pins of the registers of one clock that capture data launched by registers of another.
+proc crossing_capture_pins {launch capture} {
+    set captures {}
+    foreach cell [all_registers -clock $capture -cells] {
+        dict set captures [get_full_name $cell] 1
+    }
+    set pins {}
+    foreach end [get_fanout -from [all_registers -clock $launch -output_pins] -endpoints_only -flat] {
+        set name [get_full_name [$end instance]]
+        if {[dict exists $captures $name]} {
+            dict unset captures $name
+            lappend pins [get_pins $name/CLK]
+        }
+    }
+    return $pins
+}
+
+# Delays the tree of a clock at its port with a chain of buffers, one at a time, until its registers'
+# mean arrival is later than the reference clock's mean arrival at the given pins by at least the lead,
+# at every corner. A chain from an earlier call is taken out first. The estimate command times each
+# step.
+proc match_tree_latency {clock reference reference_pins lead buffer estimate} {
     set corners [lmap scene [sta::scenes] { $scene name }]
     set earlier [get_cells -quiet ${clock}_delay_*]
     if {[llength $earlier]} {
         remove_buffers $earlier
         eval $estimate
     }
+    set own_pins [register_clock_pins $clock]
     set port [[ord::get_db_block] findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
     lassign [$port getFirstPinLocation] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set chain {}
-    set worst Inf
     while {1} {
-        set gaps [lmap corner $corners { expr {[mean_register_arrival $reference $corner] - [mean_register_arrival $clock $corner]} }]
-        set miss [tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]]
-        if {$miss >= $worst} {
-            remove_buffers [list [lindex $chain end]]
-            set chain [lrange $chain 0 end-1]
-            eval $estimate
-            break
-        }
-        set worst $miss
+        set gaps [lmap corner $corners { expr {[mean_arrival $clock $own_pins $corner] - [mean_arrival $reference $reference_pins $corner]} }]
         set gap_text [join [lmap corner $corners gap $gaps { format "%s %.3f ns" $corner $gap }] ", "]
-        puts "clock $clock: [llength $chain] delay buffers, later than $reference by $gap_text"
+        puts "clock $clock: [llength $chain] delay buffers, later than $reference at the reference pins by $gap_text"
+        if {[tcl::mathfunc::min {*}$gaps] >= $lead || [llength $chain] >= 40} break
         set index [llength $chain]
         lappend chain [insert_buffer -buffer_cell $buffer -net [[$port getNet] getName] -location $location \
             -buffer_name ${clock}_delay_$index -net_name ${clock}_delay_$index]
         eval $estimate
+    }
+    if {[tcl::mathfunc::min {*}$gaps] < $lead} {
+        error "clock $clock: 40 delay buffers leave it less than $lead ns later than $reference"
     }
     puts "clock $clock: [llength $chain] delay buffers at its port"
 }

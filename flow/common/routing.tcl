@@ -1,7 +1,10 @@
-# Global routing room by layer: Metal2 and Metal3 carry most pin access, so they keep more room.
+# Global routing room by layer: Metal2 carries most pin access, so it keeps more room. Metal3 keeps
+# less: at 0.5 the lanes band under the strip's eastern SRAM showed some 1,700 gcell edges over
+# capacity, all with free tracks, and the reroute after each repair led the kernel's broadcast nets
+# round them and added up to 1.8 ns.
 proc set_routing_room {top_layer} {
     set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal3 0.35
     set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 }
 

@@ -141,28 +141,40 @@ proc stitch_chain {index insts} {
     $bterm disconnect
     $bterm connect $previous
     if {$old ne "NULL"} {
-        remove_lone_ties $old
+        remove_lone_drivers $old
     }
     puts "scan: chain $index holds [llength $insts] flip-flops"
 }
 
-proc remove_lone_ties {net} {
+# Removes the tie cells and buffers that drove a replaced scan output and now drive nothing.
+set scan_removed_cells 0
+
+proc remove_lone_drivers {net} {
     set loads 0
-    set ties {}
+    set drivers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            lappend ties [$iterm getInst]
+            lappend drivers [$iterm getInst]
         } else {
             incr loads
         }
     }
     if {$loads || [llength [$net getBTerms]]} return
-    foreach tie $ties {
-        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            odb::dbInst_destroy $driver
+            incr ::scan_removed_cells
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            incr ::scan_removed_cells
+            if {$input ne "NULL"} {
+                remove_lone_drivers $input
+            }
         }
     }
-    odb::dbNet_destroy $net
 }
 
 # Fails where a scan flip-flop is left out of the chains.
@@ -176,4 +188,5 @@ proc check_chains {} {
     if {$open} {
         error "scan: $open scan flip-flops are on no chain"
     }
+    puts "scan: $::scan_removed_cells tie cells and buffers of the replaced scan outputs removed"
 }

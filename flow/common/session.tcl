@@ -49,9 +49,28 @@ proc sram_views {masters} {
     return [list $lefs $libs]
 }
 
-# Wire values for timing before extraction.
+# Wire values for timing before extraction. The platform's values are nominal; the slow corner takes
+# its capacitance times 1.12 (max RC) and the fast corner times 0.88 (min RC), as the sign-off
+# extracts them, so that repair sees the sign-off's slack.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 proc set_wire_values {} {
-    source $::platform_dir/setRC.tcl
+    set lines [split [read [set channel [open $::platform_dir/setRC.tcl]]] "\n"]
+    close $channel
+    set several [expr {[llength $::corners] > 1}]
+    foreach corner $::corners {
+        set scale [dict get $::capacitance_scale $corner]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+            if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+                set line "$head[expr {$value * $scale}]$tail"
+            }
+            if {$several} {
+                append line " -corner $corner"
+            }
+            eval $line
+        }
+    }
 }
 
 # Tracks on the cells' grid: 0.48 um across vertical layers, 0.42 um across horizontal ones.
@@ -63,11 +82,19 @@ proc make_routing_tracks {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-# Extracts the routed wires with the flow's rules and times the design by them.
+# Extracts the routed wires with the flow's rules and times each corner with its own capacitance. The
+# nominal SPEF is kept beside one file for each corner.
 proc read_extracted_wires {spef} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    set root [file rootname $spef]
+    foreach corner {slow typ fast} {
+        exec python3 scripts/corner_spef.py $spef $corner ${root}_$corner.spef
+    }
+    foreach corner $::corners {
+        set options [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$options ${root}_$corner.spef
+    }
 }
 
 proc save_stage {name} {

@@ -11,6 +11,14 @@ estimate_parasitics -placement
 # The seed SRAMs' clock pins are built 0.8 ns ahead, as in the strips, for their input hold.
 set sram_clock_pins [clock_pins_of RM_IHPSG13_1P_512x16_c2_bm_bist A_CLK]
 set_clock_latency -0.8 $sram_clock_pins
+
+# The output registers are built 0.15 ns late. The output budgets count from the registers' mean
+# clock arrival, and over the whole block that mean includes the strips' registers, which come some
+# 0.04 ns later than the top's own at the fast corner; flat timing then found the outputs' hold
+# 0.001 ns short. The outputs have over 4 ns of setup slack to give.
+set output_clock_pins [output_register_clock_pins [get_ports hist_out_*]]
+puts "clock: [llength $output_clock_pins] output registers built late"
+set_clock_latency 0.15 $output_clock_pins
 clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 
 # PORT BUDGETS
@@ -21,15 +29,18 @@ estimate_parasitics -placement
 report_clock_arrivals {clk_core clk_axi}
 
 # AXI CLOCK ALIGNMENT
-# clk_axi has no strips to wait for, and its tree ends early. Its registers exchange data with the
-# core's at the same edges, so a chain of buffers at its port brings it level with clk_core. The
-# chain is judged on global routes: placement estimates price the core tree's long trunks some
-# 0.25 ns slower than they route, and hundreds of crossing bits would get hold cells for that.
+# clk_axi has no strips to wait for, and its tree ends early. A chain of buffers at its port makes its
+# registers at least 0.03 ns later, at both corners, than the 700 or so clk_core registers that capture
+# from them (the configuration copies), which sit deep behind their clock gate. Level is not enough:
+# a chain step is 0.05 ns at the fast corner, and a launch slightly early puts a hold cell on each
+# crossing bit. Only 16 clk_axi registers capture from clk_core. The chain is judged on global routes,
+# because placement estimates price the core tree's long trunks some 0.25 ns slower than they route.
 set_routing_room TopMetal1
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 global_route -start_incremental
-match_tree_latency clk_axi clk_core sg13g2_buf_4 refresh_global_routes
+set crossing_pins [crossing_capture_pins clk_axi clk_core]
+match_tree_latency clk_axi clk_core $crossing_pins 0.03 sg13g2_buf_4 refresh_global_routes
 detailed_placement
 refresh_global_routes
 report_clock_arrivals {clk_core clk_axi}
@@ -38,7 +49,7 @@ report_block_clock_pins bin_slice clk
 # TIMING REPAIR
 repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05 {*}$hold_options
 detailed_placement
 global_route -end_incremental
 global_connect

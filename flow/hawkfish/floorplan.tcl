@@ -7,17 +7,21 @@ read_sdc $sdc_file
 set_wire_values
 
 # OUTLINE
-initialize_floorplan -die_area {0 0 3680.16 1839.6} -core_area {9.6 7.56 3670.56 1829.52} -site CoreSite
+# 3.60 x 1.80 mm, so that the cells and SRAMs of both levels take 52% of the core.
+initialize_floorplan -die_area {0 0 3600.0 1800.0} -core_area {9.6 7.56 3590.4 1787.94} -site CoreSite
 make_routing_tracks
 set_routing_layers -signal Metal2-TopMetal1
-set core_top 1829.52
+set core_top 1787.94
 
 # SLICES
-# Four strips in one column, slice 0 to the north, with channels of 30.24 um between them.
-set slice_x 480.0
-set slice_pitch 450.24
-set slice_bottom 34.44
+# Four strips in one column, slice 0 to the north, with channels of six rows between them. Each strip
+# stands on the row grid.
+set slice_x 460.8
+set channel 22.68
 set slices [instances_of bin_slice]
+set slice_height [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getHeight]]
+set slice_pitch [expr {$slice_height + $channel}]
+set slice_bottom 22.68
 set index 0
 foreach slice $slices {
     set y [expr {$slice_bottom + ([llength $slices] - 1 - $index) * $slice_pitch}]
@@ -59,7 +63,7 @@ foreach slice $slices {
     place_edge_pins $bits east Metal3 [expr {$y + 140.0}] [expr {$y + 280.0}]
     incr index
 }
-set middle [expr {$slice_bottom + 2 * $slice_pitch - 15.12}]
+set middle [expr {$slice_bottom + 2 * $slice_pitch - $channel / 2}]
 place_edge_pins [ordered_ports {hist_out_valid hist_out_sof hist_out_sol hist_out_eol hist_out_eof}] east Metal3 [expr {$middle - 8.4}] [expr {$middle + 8.4}]
 
 # AXI4-Lite, the interrupt and the top's own scan ports leave under the west column; the slices' chains
@@ -71,13 +75,13 @@ foreach index {0 1 2 3 4 5 6 7 8 9 11} {
 foreach index {8 9 11} {
     lappend south_west "scan_out\[$index\]"
 }
-place_edge_pins $south_west south Metal2 20.0 460.0
+place_edge_pins $south_west south Metal2 20.0 450.0
 set south_east {}
 foreach index {0 1 2 3 4 5 6 7 10} {
     lappend south_east "scan_out\[$index\]"
 }
 lappend south_east {scan_in[10]}
-place_edge_pins $south_east south Metal2 3500.0 3660.0
+place_edge_pins $south_east south Metal2 3470.0 3580.0
 
 check_macros $macro_orientations
 save_stage 1_floorplan

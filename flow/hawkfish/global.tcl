@@ -10,10 +10,11 @@ global_connect
 # SCAN CHAINS
 # Chains 0 to 7 run through the slices. The core domain's flip-flops in the west column form chains 8 (north)
 # and 9 (south), those in the channels and the east column chain 10; the AXI domain is chain 11.
+set slice_west [tcl::mathfunc::min {*}[lmap slice [instances_of bin_slice] { [$slice getBBox] xMin }]]
 set west_column {}
 set elsewhere {}
 foreach flop [scan_flops_of_clock clk_core] {
-    if {[lindex [location $flop] 0] < [ord::microns_to_dbu 475.0]} {
+    if {[lindex [location $flop] 0] < $slice_west} {
         lappend west_column $flop
     } else {
         lappend elsewhere $flop

@@ -17,20 +17,26 @@ report_timing_summary $build_dir/reports/7_global_route
 # The chain at clk_axi's port is chosen again on global routes, which time the long trunks of the
 # core tree nearer to their routed delay than placement does.
 global_route -start_incremental
-match_tree_latency clk_axi clk_core sg13g2_buf_4 refresh_global_routes
+match_tree_latency clk_axi clk_core [crossing_capture_pins clk_axi clk_core] 0.03 sg13g2_buf_4 refresh_global_routes
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_arrivals {clk_core clk_axi}
 
 # TIMING REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# Closing the session reroutes the changed nets, and in congested places a repaired net can come back
+# longer than repair priced it. Repair then runs again, three rounds at most.
+foreach round {1 2 3} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05 {*}$hold_options
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "repair round %d on global routes: setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
+    if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} break
+}
 report_timing_summary $build_dir/reports/7_global_repair
 stop_if_missed 0.05
 
@@ -50,11 +56,14 @@ save_stage 7_route
 
 # REPAIR ON EXTRACTED WIRES
 # A net that the router leads round the SRAMs can come out far longer than its global route and break
-# a capacitance limit. Such nets are buffered and the changed ones routed again.
+# a capacitance limit, and the routed clock trees can differ from their global routes by 0.1 ns, which
+# breaks hold on short paths between trees. Such nets are buffered, such ends padded, and the changed
+# nets routed again.
 read_extracted_wires $build_dir/7_route.spef
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 {*}$repair_options
+repair_timing -hold -hold_margin 0.03 {*}$hold_options
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -75,4 +84,5 @@ read_extracted_wires $build_dir/final.spef
 report_clock_arrivals {clk_core clk_axi}
 report_block_clock_pins bin_slice clk
 report_timing_summary $build_dir/reports/7_route
+stop_if_routed_missed
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set sdc_file constraints/hawkfish_views.sdc
 load_stage final
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_[lindex $corners 0].spef
 
 # TIMING VIEW
 set corner [lindex $corners 0]
