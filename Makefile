@@ -93,6 +93,18 @@ $(eval $(call handoff_set,hawkfish))
 handoff: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish/MANIFEST
 	cat $^
 
+# KIT'S EXTRA DRC RULES
+# The top's sign-off leaves the kit's extra rules out, as a release of over 10,000 cells does. They run
+# here on the top's GDS with the kit's own deck; the extra rules take over an hour on one core.
+DRC_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+.PHONY: drc-extra
+drc-extra: $(BUILD)/hawkfish/final.gds scripts/drc_markers.py
+	rm -rf $(BUILD)/drc-extra
+	mkdir -p $(BUILD)/drc-extra
+	python3 $(DRC_DECK_DIR)/run_drc.py --path=$(abspath $<) --topcell=hawkfish --run_dir=$(abspath $(BUILD)/drc-extra) \
+	  --mp=2 > $(BUILD)/drc-extra/run.log 2>&1 || true
+	python3 scripts/drc_markers.py $(BUILD)/drc-extra
+
 # PICTURES
 # The TopMetal1 and TopMetal2 straps (GDS layers 126 and 134) are left out of the pictures.
 runs/%_layout.png: $(BUILD)/%/final.gds scripts/layout_picture.py
