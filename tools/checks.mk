@@ -20,7 +20,7 @@ endef
 .PHONY: flat-timing flat-timing-fault
 flat-timing: $(CORNER_SPEFS) scripts/flat_timing.tcl
 	$(call flat_timing,$(FLAT_DIR),) > $(FLAT_DIR)/flat_timing.log 2>&1; \
-	  status=$$?; grep -E '^(flat|boundary|FAIL|FLAT|Error)' $(FLAT_DIR)/flat_timing.log; exit $$status
+	  status=$$?; grep -E '^(flat|boundary|crossing|FAIL|FLAT|Error)' $(FLAT_DIR)/flat_timing.log; exit $$status
 
 # The check must fail on a tightened clock, and on strip SPEFs that lack one net.
 flat-timing-fault: $(CORNER_SPEFS) scripts/flat_timing.tcl tests/cases/flat_timing_fault.tcl
