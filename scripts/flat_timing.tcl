@@ -125,6 +125,24 @@ foreach slice $slices {
     }
 }
 
+# CLOCK CROSSINGS
+# The two clocks are timed together. The worst slack of each direction bounds the skew that the chip
+# may leave between the clock ports.
+set axi_registers [all_registers -clock clk_axi -cells]
+set core_registers [all_registers -clock clk_core -cells]
+foreach corner $corners {
+    foreach {from to name} [list $axi_registers $core_registers "clk_axi to clk_core" $core_registers $axi_registers "clk_core to clk_axi"] {
+        foreach {check side} {setup max hold min} {
+            set end [lindex [find_timing_paths -from $from -to $to -path_delay $side -scenes $corner -sort_by_slack] 0]
+            if {$end eq ""} {
+                fail "no $check path from $name at $corner"
+                continue
+            }
+            puts [format "crossing %s %s at %s: slack %s ns" $name $check $corner [ns [$end slack]]]
+        }
+    }
+}
+
 if {$failures} {
     puts "FLAT TIMING FAIL: $failures faults"
     exit 1
