@@ -167,9 +167,11 @@ ci-early: $(BUILD)/bin_slice/4_global.odb $(BUILD)/synth-hawkfish/netlist.v $(SL
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each, then the project's own checks.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: bin_slice views hawkfish
-	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault
 
 clean-layout:

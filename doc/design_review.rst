@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the statement of work alone, by working
-concrete cases through it. A second reading added cases S1 to S5. Each finding below names the
+concrete cases through it. A second reading added cases S1 to S5. The floorplan at the fixed
+outline was reviewed in the same way against the changed plan, and added cases F1 to F12. Each finding below names the
 failing case, the fix that went into the specification (doc/plan.rst, doc/interface.rst) and the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``); run records
 are in runs/.
@@ -106,3 +107,63 @@ are in runs/.
      - A restart after an input error, while rows still leave, either loses those rows or runs two schedules into the single-port SRAMs.
      - A start of frame is refused, as a raster error, until the flush after the frame's last complete row has ended.
      - Bench ``raster``: restarts in the flush at all eight pixel phases and one edge before idle.
+   * - F1
+     - high
+     - A slice of 420 um is 111.11 rows, so only one slice stands on the row grid and each channel of 22.68 um holds five whole rows, not six.
+     - The slice is 3000 x 419.58 um (111 rows, 108 inside) and the slices stand at 22.68 + 442.26 um steps; every channel is six whole rows.
+     - Floorplan check of the top (``make check-floorplan-top``): slice origins on the row and site grid, channels of at most 35 um; its fault case moves a slice off the grid.
+   * - F2
+     - medium
+     - The plan gave no keep-out around macros, so the rows left for repeaters in a channel could not be counted.
+     - Every macro keeps 4.8 um east and west and 3.78 um north and south; a channel has four rows for cells.
+     - Floorplan check: no row enters a macro's keep-out, at both levels.
+   * - F3
+     - medium
+     - Every top net from the west to the east column must use a channel, and the plan did not list them.
+     - The plan names what the channels carry, and the bus plan lists each net with its channel, repeaters and layers.
+     - ``make bus-report`` on the release layout; global-route overflow of the top in run record Closure at the fixed outline.
+   * - F4
+     - medium
+     - The east column's clock branch is some 3.5 mm long and shares no buffer with the slices' trees, so the short path from a slice's output register to the east column's can miss hold at the fast corner with 5% OCV.
+     - The east column's registers are built to the slices' register latency at both corners (top trees level with the strips).
+     - Flat timing of both levels in all four placements at both corners (``make flat-timing``), hold on the slice outputs included.
+   * - F5
+     - high
+     - In R0 a seed SRAM's pins face south; turned to face a column beside it, the SRAM is 191.34 um wide, not the 236.8 um that the width budget uses.
+     - The seed SRAMs stand in two pairs, R0 over MX, facing a shared band of 50.4 um; the width budget keeps 236.8 um.
+     - Floorplan check: seed SRAMs R0 or MX on the west core edge.
+   * - F6
+     - medium
+     - Stacked on the west edge, the seed SRAMs cover 765 um of the edge where the histogram inputs enter.
+     - The inputs enter below the lowest seed SRAM, about 352 to 892 um from the south edge.
+     - Floorplan check of pin sides; global-route overflow of the top.
+   * - F7
+     - medium
+     - The plan gave no edge for the scan, reset and clock ports, and the north band was said to hold pin buffers.
+     - A table in the plan gives each port group its edge and span; no port lies on the north edge.
+     - Floorplan check of pin sides by port name.
+   * - F8
+     - low
+     - 'Margin' meant both the die-to-core gaps and the bands of core south and north of the slices.
+     - The plan calls the latter the south and north bands and gives the slices' origins in die coordinates.
+     - Floorplan check of the slice origins (F1).
+   * - F9
+     - medium
+     - The TopMetal2 straps had no width, spacing or pitch in the plan, so neither their spacing nor the top's share of IR drop could be judged.
+     - Straps of 5 um in pairs 4 um apart at a sixth of the slice pitch, one pair in each channel.
+     - Sign-off drc (spacing, density) and ir of the top.
+   * - F10
+     - low
+     - The plan did not say which utilization is held to 52%: the top with slices as blocks is 84% full and a slice's own core 62%.
+     - The plan states that the flat figure, cells and SRAMs of both levels at synthesis over the top's core, is held to 52% within one point.
+     - Floorplan check of the top (52.3%) and its fault case with the partition's area halved.
+   * - F11
+     - low
+     - Both columns fit with room: the west column's logic fills about a third of the band beside the SRAMs, the east column about 3%.
+     - None.
+     - Top placement in run record Closure at the fixed outline.
+   * - F12
+     - low
+     - The slice's unit counts summed to 20,009 against the stated 20,007.
+     - The units table gives the four lanes together (16,222).
+     - Synthesis report of the slice.

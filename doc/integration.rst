@@ -2,62 +2,105 @@ Integration notes
 =================
 
 These notes are for the chip team that places Hawkfish-FLS. The block is one hard macro
-``hawkfish`` that contains four placements of the partition ``bin_slice``. Its ports, registers
-and reset behaviour are in the interface specification; its floorplan and clocking in the design
-plan.
+``hawkfish`` of 3600 x 1800 um that contains four placements of the partition ``bin_slice``. Its
+ports, registers and reset behaviour are in the interface specification, and its floorplan and
+clocking in the design plan.
 
-Views
------
+Hand-off views
+--------------
 
-``make hawkfish`` builds the top from its RTL to ``build/hawkfish/final.gds``; ``make signoff``
-also runs the sign-off of both levels and the project's own checks. The hand-off views are all
-generated, never committed:
+``make handoff`` builds both levels from a checkout and gathers each level's set in
+``build/handoff/hawkfish`` and ``build/handoff/bin_slice``. Each folder has a ``MANIFEST`` with the
+commit that built it and a checksum of every file. Nothing here is committed.
 
-=============  ===============================================  ==========================================
-view           file                                             made by
-=============  ===============================================  ==========================================
-GDS            build/hawkfish/final.gds                         KLayout stream of the routed DEF, with the
-                                                                strip's GDS and the kit's cells and SRAMs
-DEF            build/hawkfish/final.def                         routing stage
-netlist        build/hawkfish/final.v, build/bin_slice/final.v  routing stage (the strip is a black box in
-                                                                the top's netlist)
-SPEF           build/hawkfish/final.spef, bin_slice/final.spef  routing stage, nominal RC
-SDC            constraints/hawkfish_func.sdc, _shift.sdc        committed
-LEF, Liberty   build/bin_slice/views/                           the strip's abstract and its slow, typical
-                                                                and fast timing views
-=============  ===============================================  ==========================================
+================  ==========================================  =============================================
+view              file                                        notes
+================  ==========================================  =============================================
+GDS               ``LEVEL.gds``                               routed layout with the kit's cells and SRAMs
+                                                              and, at the top, the strip's GDS
+abstract          ``LEVEL.lef``                               outline, pins, and obstructions on every
+                                                              layer that the level uses
+timing            ``LEVEL_slow.lib``, ``_typ``, ``_fast``     one corner a session, from the extracted
+                                                              wires of that corner, functional mode
+netlist           ``LEVEL.v``                                 routed netlist; the strip is a black box in
+                                                              the top's
+parasitics        ``LEVEL_slow.spef``, ``_typ``, ``_fast``    max RC (capacitance x1.12), nominal, min RC
+                                                              (x0.88)
+constraints       ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     each mode as timed on the routed level, with
+                                                              the reference pins of the port budgets
+budgets           ``LEVEL_budgets.sdc``                       the port budgets as written for the flow
+================  ==========================================  =============================================
 
-``make handoff`` builds the top's own abstract (``build/hawkfish/views/hawkfish.lef``) and its
-slow, typical and fast timing views (``hawkfish_CORNER.lib``), each corner in a session of its
-own, from the routed database and its extracted wires, and lists the hand-off files. These views
-were built once on the layout of commit 9277dd3; the sign-off has not judged them.
+The timing views are written without a driving cell on the clock port, so that the chip's own
+clock tree and drivers time the block. ``make handoff-check`` compares every port arc of each
+Liberty view with static timing of the routed level at the same corner (within 5% or 10 ps) and
+each abstract with the routed DEF.
 
 Clocks
 ------
 
-* ``clk_core`` arrives on the west edge at 115.2 MHz. ``clk_axi`` arrives on the south edge and
-  must be ``clk_core`` divided by two, with rising edges aligned at the block's pins. The block
-  times the two together with no exception, so the divider's output must be balanced against
-  ``clk_core`` by the chip's clock tree.
-* Port budgets count from the mean clock arrival at the block's registers. The chip's tree
-  should balance this block's registers with its neighbours'; the mean insertion delay of the
-  block's own trees is about 2.3 ns at the slow corner and 1.0 ns at the fast one (clock tree
-  record in runs/).
-* In shift mode both clocks run at 25 MHz, and each domain has chains of its own.
+* ``clk_core`` enters on the west edge at 115.2 MHz. ``clk_axi`` enters on the south edge and must
+  be ``clk_core`` divided by two outside the block, with rising edges aligned at the block's pins.
+  The block times the two clocks together, with no exception between them.
+* The clock ports may be skewed within the hold slack of the crossings. On the release layout
+  (``make flat-timing``) the worst hold slack from ``clk_axi`` to ``clk_core`` registers is
+  0.273 ns and from ``clk_core`` to ``clk_axi`` registers 0.062 ns, both at the fast corner. So
+  ``clk_axi`` may arrive up to 0.06 ns later or 0.27 ns earlier than ``clk_core`` at the pins. Setup
+  across the crossings has over 1 ns to spare.
+* Port budgets count from the mean clock arrival at the block's registers. The block's own trees
+  have a mean insertion delay of about 2.5 ns at the slow corner and 1.0 ns at the fast one.
+* In shift mode both clocks run at 25 MHz.
 
-Resets and test
----------------
+Resets
+------
 
-* ``rst_core_n`` and ``rst_axi_n`` may be asserted at any time and are released inside the block
-  through synchronizers. The chip must keep them low for at least two edges of their clock.
-* ``scan_en`` and ``test_mode`` must be tied low in functional mode. Twelve chains run from
-  ``scan_in[11:0]`` to ``scan_out[11:0]``: 0 to 7 through the slices (1,429 flip-flops each),
-  8 and 9 through the top's core domain (575 each), 10 through its remaining core flip-flops
-  (102) and 11 through the AXI domain (811).
+* ``rst_core_n`` and ``rst_axi_n`` may be asserted at any time and are released
+  inside the block through two-flop synchronizers. The chip must hold each low for at least two
+  edges of its clock. A reset of one domain alone has the outcome that the interface
+  specification gives.
+* The reset ports have no hold check and must reach the synchronizers within one core period.
+
+Scan
+----
+
+``scan_en`` and ``test_mode`` must be tied low in functional mode and held high in shift mode.
+Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``. Their lengths below are traced in
+the routed netlists and were shifted through in simulation (``make scan-check``).
+
+=======  ===========================  ==============  =========  ==========================
+chain    contents                     flip-flops      clock      ports on the south edge
+=======  ===========================  ==============  =========  ==========================
+0 to 7   two in each slice            1,429 each      clk_core   in west, out east
+8, 9     top, core domain, west       573 and 574     clk_core   in and out west
+10       top, channels and east       105             clk_core   in and out east
+11       top, AXI domain              811             clk_axi    in and out west
+=======  ===========================  ==============  =========  ==========================
 
 Power
 -----
 
-The block has one supply, VDD and VSS at 1.2 V nominal. Its top grid runs horizontally on
-TopMetal2, which is where the chip grid must connect. The static IR drop limit is 3% per rail in
-all, shared as 1.0% for the top's grid and 2.0% inside each slice.
+The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are the horizontal TopMetal2
+straps, 5 um wide in pairs, which run over the whole die at a sixth of the slice pitch, and the
+chip grid must connect to them. The static IR drop limit is 3% per rail in all: 2.0% inside each
+slice and 1.0% in the top's grid. The sign-off measured them with ideal supplies at each level's
+pins, so the chip grid above TopMetal2 may use what the block leaves of the 3%.
+
+Port budgets
+------------
+
+Input delays count from the outside launch to the port, output delays from the port to the
+outside capture, both from the mean register clock arrival of the port's clock. Every minimum
+delay is 0.
+
+=====================================  ==========  ========  ===========
+ports                                  clock       input     output
+=====================================  ==========  ========  ===========
+``hist_in_*``                          clk_core    3.5 ns
+``hist_out_*``                         clk_core              4.3 ns
+``s_axi_*``, ``irq``                   clk_axi     9.5 ns    9.5 ns
+``scan_in``, ``scan_out`` 0 to 10      clk_core    3.5 ns    3.0 ns
+``scan_in[11]``, ``scan_out[11]``      clk_axi     9.5 ns    9.5 ns
+``bin_slice`` data inputs              clk         4.8 ns
+``bin_slice`` ``rst_n``                clk         3.5 ns
+``bin_slice`` outputs                  clk                   4.6 ns
+=====================================  ==========  ========  ===========

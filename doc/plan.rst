@@ -84,23 +84,46 @@ only then is a new start of frame accepted.
 
 The latency of every bin is 2 x ``LINE_PERIOD`` + 34 cycles, in every slice and every frame.
 
+=======  ============================  ==========================================
+slice    latency in RTL                latency in the routed netlist (9ffda41)
+=======  ============================  ==========================================
+0        2 x ``LINE_PERIOD`` + 34      2 x ``LINE_PERIOD`` + 34
+1        2 x ``LINE_PERIOD`` + 34      2 x ``LINE_PERIOD`` + 34
+2        2 x ``LINE_PERIOD`` + 34      2 x ``LINE_PERIOD`` + 34
+3        2 x ``LINE_PERIOD`` + 34      2 x ``LINE_PERIOD`` + 34
+=======  ============================  ==========================================
+
+Both columns were measured by ``make latency-netlist``, which runs the bench's workload on the RTL
+and on the routed netlists of both levels.
+
 Units
 -----
 
-================  =====  ==========================================================================  ==============
-unit              level  contents                                                                    cells (est.)
-================  =====  ==========================================================================  ==============
-hf_input          top    port registers, raster timer, schedule and marker checks, slice fan-out      1,200
-hf_seed_detect    top    threshold compares, lowest saturated bin, count, pile-up lookup              2,000
-hf_seed_buffer    top    4 x 512x16 SRAMs, six line slots, column read with bypass, edge masks        1,500
-hf_regs           top    AXI4-Lite slave and register file (clk_axi)                                  3,500
-hf_config         top    core copies of the tables, commit handshake, status, config bus              3,000
-hf_merge          top    output register and beat assembly                                              800
-bs_hist_buffer    slice  write assembly, 3 x 512x64 SRAMs, read register, look-ahead                  3,500
-bs_window         slice  5 x 5 window of seed records                                                 1,200
-bs_kernel         slice  staged and active coefficients of the slice's two zones                        500
-bs_lane x L       slice  one bin per cycle: class sums, products, halo, clamp                         5,000 each
-================  =====  ==========================================================================  ==============
+================  =====  ==========================================================================  ============  ==============
+unit              level  contents                                                                    cells (est.)  cells (synth.)
+================  =====  ==========================================================================  ============  ==============
+hf_input          top    port registers, raster timer, schedule and marker checks, slice fan-out     1,200         224
+hf_seed_detect    top    threshold compares, lowest saturated bin, count, pile-up lookup             2,000         741
+hf_seed_buffer    top    4 x 512x16 SRAMs, six line slots, column read with bypass, edge masks       1,500         396
+hf_regs           top    AXI4-Lite slave and register file (clk_axi)                                 3,500         2,094
+hf_config         top    core copies of the tables, commit handshake, status, config bus             3,000         1,161
+hf_merge          top    output register and beat assembly                                           800           101
+hawkfish          top    reset synchronizers and glue                                                              149
+bs_hist_buffer    slice  write assembly, 3 x 512x64 SRAMs, read register, look-ahead                 3,500         1,503
+bs_window         slice  5 x 5 window of seed records                                                1,200         401
+bs_kernel         slice  staged and active coefficients of the slice's two zones                     500           394
+bs_lane x L       slice  one bin per cycle: class sums, products, halo, clamp                        5,000 each    16,222 (4)
+bin_slice         slice  control delay line, lane select and output register                                       1,487
+================  =====  ==========================================================================  ============  ==============
+
+The estimates were made for two lanes. At RTL freeze (four lanes) the synthesis gives 20,007
+cells per slice and 4,866 at the top, 84,894 in all, against the estimate of 77,000. Each unit
+came out smaller than estimated, most of all the top's register file, configuration copies and
+seed detector, whose tables map to plain registers and few gates. The lanes are 19% under their
+estimate (4,056 cells each on average), but there are four of them, so a slice is 4,000 cells
+over its estimate and the top 8,100 under it. The lane count was chosen by the nearest-77,000
+rule on these figures (50,726 cells with two lanes, 84,546 with four at the first synthesis), and
+the design was neither padded nor cut to come nearer.
 
 The lane count L (``NUM_LANES``) may be 2 or 4, and is 4. Any other value breaks the beat order, because a
 lane count that does not divide the 16 bins of a slice mixes bins of two lane cycles in one beat.
@@ -272,24 +295,77 @@ shift      both ports       40 ns     scan shift at 25 MHz, each domain on chain
 Floorplan
 ---------
 
-The die is about 3.68 x 1.84 mm at the planned size: 3.52 mm2 of standard cells and SRAMs at
-52% starting utilization, in a 2:1 outline. It is fixed at RTL freeze from the synthesized area.
+The outline is fixed at RTL freeze from the synthesized area at 52% starting utilization. The
+frozen RTL gives 1.349 mm2 of standard cells (304,752 um2 per slice, 130,016 um2 at the top) and
+1.982 mm2 of SRAMs, 3.331 mm2 in all, so the core must be about 6.41 mm2. We take a core of
+3580.8 x 1780.38 um (7,460 sites by 471 rows, 6.375 mm2) inside a die of 3600 x 1800 um (6.48 mm2,
+aspect ratio 2.0). The die edge lies 9.6 um east and west of the core and 7.56 and 12.06 um south
+and north of it. The utilization that the floorplan check holds to 52% within one point is the flat
+one, the synthesized cells and SRAMs of both levels over the top's core (52.3%). Counted with the
+slices as blocks the top is 84% full, and a slice's cells and SRAMs fill 62% of its own core
+(2990.4 x 408.24 um) at synthesis and 68% after placement and repair.
 
-* Slices are horizontal strips of about 3.0 x 0.42 mm, stacked north to south with plain channels
-  of at most 35 um, all placed R0. Data cross each slice from its west edge to its east edge.
+The slices are the dense part of the die, and the top's own cells and SRAMs fill about a quarter
+of the columns and bands around them. The height and width that the smaller die takes away
+therefore come out of the channels, the bands and the columns, and the slice keeps its size but
+for 0.42 um of height, so that it spans 111 whole rows and every slice stands on the row grid:
+
+=======================  ===============  ===============
+height (um)              3.68 x 1.84 mm   3.60 x 1.80 mm
+=======================  ===============  ===============
+four slices              1,680.00         1,678.32
+three channels           90.72            68.04
+south band               26.88            15.12
+north band               24.36            18.90
+core                     1,821.96         1,780.38
+=======================  ===============  ===============
+
+=======================  ===============  ===============
+width (um)               3.68 x 1.84 mm   3.60 x 1.80 mm
+=======================  ===============  ===============
+west column              470.40           451.20
+slices                   3,000.00         3,000.00
+east column              190.56           129.60
+core                     3,660.96         3,580.80
+=======================  ===============  ===============
+
+* Slices are strips of 3000 x 419.58 um, stacked north to south, all placed R0, with their lower
+  left corners at x = 460.8 um and y = 22.68 + 442.26 x (3 - slice) um in die coordinates.
+  Data cross each slice from its west edge to its east edge.
+* Every macro has a keep-out of 4.8 um east and west and 3.78 um north and south. A channel is six
+  rows (22.68 um), of which four take cells. The channels carry the clock, reset, scan enable and
+  scan chain of the east column, with their repeaters, and the bus plan lists every net in them.
+  TopMetal2 power straps run over slices and channels alike.
 * In a slice the three 512x64 SRAMs (784.5 x 191.3 um) lie in a row along the north edge, 2,353 um
   long, pins facing south into the logic band. The lanes and window take the east end and the band
   under the eastern SRAM, about 0.45 mm2. The write assembly and look-ahead registers lie under
   the SRAM pins.
-* The west column (about 0.45 mm) holds the input registers at the west pins, the seed detector,
-  the four 512x16 SRAMs with pins facing the logic, ``hf_config``, and ``hf_regs`` at its south
-  end beside the AXI pins. The east column (about 0.12 mm) holds ``hf_merge`` and the output
-  registers at the east pins.
+* The west column holds the four 512x16 SRAMs (236.8 x 191.34 um) at the west core edge, stacked
+  from the north edge in two pairs. In each pair the upper SRAM is R0 and the lower one MX, so that
+  both face a shared logic band of 50.4 um. The column's logic takes the 214 um east of the SRAMs
+  and the bands: the input registers at the west pins, the seed detector, ``hf_config``, and
+  ``hf_regs`` at its south end beside the AXI pins.
+* The east column holds ``hf_merge`` and the output registers (about 100 cells) beside the east
+  pins, and the end of the clock, reset and scan-enable branch that crosses the middle channel.
 * Slices route Metal1 to Metal5. Their grid has Metal1 rails, TopMetal1 vertical straps (the
   slice's supply pins) and Metal5 straps across the SRAMs' Metal4 supply pins.
 * The top routes signals up to TopMetal1 and keeps TopMetal2 for power. Its own regions get
-  Metal1 rails, TopMetal1 straps and Metal5 straps over the seed SRAMs. TopMetal2 runs
-  horizontally over the whole die and joins the top's straps and the slices' TopMetal1 pins.
+  Metal1 rails, TopMetal1 straps and Metal5 straps over the seed SRAMs. TopMetal2 straps, 5 um
+  wide in pairs 4 um apart, run horizontally over the whole die at a sixth of the slice pitch, one
+  pair in each channel, and join the top's straps and the slices' TopMetal1 pins.
+
+The ports lie on the edges that the data flow gives them:
+
+===============================================================  =====  ===========================================
+ports                                                            edge   span (um)
+===============================================================  =====  ===========================================
+``hist_in_*``, ``clk_core``, ``rst_core_n``                      west   below the seed SRAMs, about 352 to 892
+``hist_out_data``, 24 bits for each slice                        east   beside that slice, 140 to 280 above its base
+``hist_out_valid`` and the markers                               east   in the middle channel
+AXI4-Lite, ``clk_axi``, ``rst_axi_n``, ``irq``, ``scan_en``,     south  under the west column, 20 to 450
+``test_mode``, ``scan_in`` 0 to 9 and 11, ``scan_out`` 8, 9, 11
+``scan_out`` 0 to 7 and 10, ``scan_in`` 10                       south  under the east column, 3,470 to 3,580
+===============================================================  =====  ===========================================
 
 Budgets
 -------
@@ -306,5 +382,5 @@ scan ports in shift                          10 ns in and out, on the 40 ns cloc
 static IR drop                               3% per rail: 2.0% inside a slice, 1.0% in the top's grid
 latency                                      2 x LINE_PERIOD + 34, equal in all slices (limit 37)
 throughput                                   one pixel per 8 cycles
-cells                                        16,000 per slice and 13,000 at the top, 77,000 in all (est.)
+cells                                        77,000 in all (est.); 84,894 at synthesis (20,007 per slice, 4,866 top)
 ===========================================  ==========================================================

@@ -22,4 +22,15 @@ sign-off 2, L = 4         bin_slice  sign-off PASS   +0.364      0          +0.0
 sign-off 1, L = 4         hawkfish   sign-off PASS   +2.058      0          +0.083      0         0      228,580       signoff_hawkfish.rst
 flat timing, L = 4        both       GDS             +0.331      0          +0.051      -         -      -             flat_timing.rst
 clean make signoff        both       sign-off PASS   +0.331      0          +0.051      0         0      -             signoff_clean.rst
+outline, Metal3 0.5       bin_slice  global repair   -0.591      -12.6      +0.082      0         -      -             closure_outline.rst
+outline, two rounds       bin_slice  route (flow)    +0.720      0          +0.062      0         0      -             closure_outline.rst
+strip on row grid         bin_slice  global repair   -1.803      -          +0.059      0         -      -             closure_outline.rst
+Metal3 0.35               bin_slice  route (flow)    +0.712      0          +0.056      0         0      379,551       closure_outline.rst
+AXI level with copies     hawkfish   route (flow)    +1.257      0          +0.038      0         0      -             closure_outline.rst
+AXI level, outputs late   hawkfish   route (flow)    +1.184      0          +0.026      0         0      -             closure_outline.rst
+AXI 0.03 ns later         hawkfish   route (flow)    +1.083      0          -0.072      0         0      -             closure_outline.rst
+post-route hold repair    hawkfish   route (flow)    +1.083      0          +0.032      0         0      216,003       closure_outline.rst
+sign-off, 3.60 x 1.80     bin_slice  sign-off PASS   +0.758      0          +0.036      0         0      379,551       closure_outline.rst
+sign-off, 3.60 x 1.80     hawkfish   sign-off PASS   +1.155      0          +0.038      0         0      216,003       closure_outline.rst
+flat, 3.60 x 1.80         both       GDS             +0.712      0          +0.043      -         -      -             closure_outline.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

@@ -14,41 +14,54 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: not signed off at the fixed outline.** The locked limits now hold the outline fixed at
-RTL freeze (die area 6.40 to 6.56 mm2, aspect ratio 1.9 to 2.1). The figures below are those of
-the planned 3.68 x 1.84 mm outline (6.77 mm2), which passed sign-off at both levels on a clean
-checkout of commit 7551695 (runs/signoff_clean.rst) but lies outside the new die-area goal. The
-top is not signed off until the new outline passes.
+**Status: signed off at the fixed outline.** Both levels were rebuilt from their RTL
+on the 3.60 x 1.80 mm die that the locked limits fix (6.48 mm2, aspect ratio 2.0, 52.3% flat
+starting utilization) and ended in SIGNOFF PASS: bin_slice with 28 checks and hawkfish with 30,
+including the levels check and the locked goals on latency and outline. The project's own checks
+passed on the same layout: flat timing of both levels, scan shift through all twelve chains, the
+four-state reset check, the latency of each slice in RTL and routed netlist, and the hand-off view
+check. Record: runs/closure_outline.rst.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in [runs/](runs/runs.rst)), on the
-layout of commit 9277dd3 with four lanes per slice; the clean rebuild of commit 7551695 gave the
-same figures. Timing is at the slow corner (1.08 V, 125 C)
-with 5% OCV unless the fast corner is named.
+Figures come from the sign-off runs on the layout of commit 9ffda41 (layout sources unchanged
+since). Timing is at the
+slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC) is named.
 
 | target (specification) | measured | where |
 |---|---|---|
-| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.364 ns; hawkfish +2.058 ns (strips by their views) | sign-off of each level |
-| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.071 ns; hawkfish +0.083 ns | sign-off of each level |
-| flat timing across both levels, all four placements, extracted parasitics | setup +0.331 ns, hold +0.051 ns (fast), no negative slack | `make flat-timing`, runs/flat_timing.rst |
-| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off (setup +2.058 ns, hold +0.083 ns, port skew 0.107 ns) | sign-off of hawkfish |
-| port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off and flat | signoff/bin_slice.toml, runs/flat_timing.rst |
-| latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist | bench, `make latency-netlist` |
+| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.758 ns; hawkfish +1.155 ns (strips by their views) | sign-off of each level |
+| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.036 ns; hawkfish +0.038 ns, both at the fast corner | sign-off of each level |
+| flat timing across both levels, all four placements, extracted parasitics | setup +0.712 ns, hold +0.043 ns (fast), no negative slack | `make flat-timing` |
+| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.105 ns | sign-off of hawkfish |
+| port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off and flat | signoff/bin_slice.toml, `make flat-timing` |
+| latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist (table below) | bench, `make latency-netlist` |
 | throughput one pixel per 8 cycles | 8.000 cycles per pixel | bench workload |
-| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.044% (ideal supply at its pins); hawkfish 0.069% (ideal supply at its TopMetal2 pins); 0.11% in all | sign-off of each level |
-| about 77,000 cells (16,000 per slice, 13,000 at the top) | 84,894 after synthesis (20,007 per slice, 4,866 at the top); 105,193 placed with trees, repair and hold cells | run records Lane count, First routes |
+| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.038% (ideal supply at its pins); hawkfish 0.072% (ideal supply at its TopMetal2 pins) | sign-off of each level |
+| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | sign-off goals, `make check-floorplan-top` |
+| about 77,000 cells (estimate) | 84,894 after synthesis of the frozen RTL; 104,560 placed with trees, repair and delay cells | design plan, Units |
 | 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | layout |
+
+| slice | latency, RTL | latency, routed netlist of 9ffda41 (`make latency-netlist`) |
+|---|---|---|
+| 0 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
+| 1 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
+| 2 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
+| 3 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
 
 ## Build and test
 
 | command | does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks; synthesis and placement of `bin_slice` through global placement with the floorplan and scan check, its failing fault case, and the equivalence proof; the four-state reset check and its fault case; sign-off's early checks of both levels |
+| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks; `bin_slice` through global placement with its floorplan and scan check and fault case, and the equivalence proof; the top's floorplan check on its floorplan and global placement, and its fault case; the four-state reset check and its fault case; sign-off's early checks of both levels |
 | `make bin_slice`, `make views`, `make hawkfish` | each level from its RTL to `build/BLOCK/final.gds`, and the strip's LEF and timing views |
-| `make handoff` | the hand-off views of the top: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, and the project's own checks |
+| `make handoff` | each level's hand-off set in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC per mode and port budgets, with a manifest of checksums |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make flat-timing`, `make scan-check`, `make latency-netlist` | flat timing of both levels, scan shift through the routed netlists, and the latency of each slice in RTL and routed netlist |
+| `make handoff-check` | each level's Liberty port arcs against routed timing at three corners, and its LEF against the routed DEF |
 | `make reset-check`, `make reset-check-netlist` | the four-state reset check on the RTL and on the synthesized netlists |
+| `make bus-report` | the bus plan's figures from the routed top |
+| `make drc-extra` | the kit's DRC deck, extra rules included, on the top's GDS (over an hour) |
 | `make pictures` | the layout pictures in `runs/` |
 
 `THREADS=N` sets the threads of every layout and synthesis tool (8 by default). `build/` may be a
@@ -75,18 +88,26 @@ The team tools, their versions and the step that each runs are listed in
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
 - [runs/runs.rst](runs/runs.rst): the table of runs, with a record of each run that decided something.
 
-## Open points
+## Closed and open
+
+Closed in this release: the outline fixed at 52%, flow timing correlated with the sign-off (the
+strip's setup gap went from 0.26 ns optimistic to 0.05 ns pessimistic), hold at its causes (552
+delay cells against 1,864 before), the dead drivers of replaced scan outputs, the top's hand-off
+views with their own check, and the bus plan as built.
+
+Open:
 
 - The IR drop figures assume ideal supplies at each level's pins; the chip grid above the
   block's TopMetal2 pins is not included.
-- Hold uses 1,864 of the 2,000 delay cells budgeted, and the flat hold margin is +0.051 ns at the
-  fast corner, on the strips' SRAM data pins.
-- Ten mutants survive the bench; each is redundant logic that no port shows (run records of the
-  sign-off).
-- Two dead buffers per strip and four at the top are left on the tied scan outputs after chain
-  stitching, and 41 buffers of the clock, reset, scan enable and scan input sit in the channels
-  between the slices.
-- The outline is still the planned 3.68 x 1.84 mm; the frozen RTL gives 3.58 x 1.79 mm at 52%.
+- Port inputs and outputs keep 523 of the 552 delay cells, because their budgets have a minimum
+  delay of 0 at the mean clock arrival; no early clock on the input registers was tried.
+- Ten mutants survive the bench: nine in the strip (4 of 30 and 5 of 20 in the sign-off's two
+  sets) and one at the top (1 of 20). Each was read as redundant logic that no port shows.
+- The top's hand-off timing views time the functional mode only. With `test_mode` free, the
+  Liberty writer's setup arc of `rst_core_n` through the test bypass came out 14 to 18 ps
+  pessimistic against routed timing.
+- Building `clk_axi` 0.03 ns late at the fast corner makes it 0.44 ns late at the slow one, which
+  sets the top's worst setup path (+1.155 ns, from the AXI registers into the seed detector).
 
 ## RTL freeze
 
@@ -99,5 +120,5 @@ a review or a failing test, named in its commit. At the first synthesis of the f
 | hawkfish (own logic) | 4,866 | 130,016 um2 | 4 x 512x16 | 181,237 um2 |
 | whole design | 84,894 | 1.349 mm2 | 16 | 1.982 mm2 |
 
-At 52% starting utilization the 3.332 mm2 of cells and SRAMs need a core of 6.41 mm2, a 2:1
-outline of about 3.58 x 1.79 mm; the present floorplan is 3.68 x 1.84 mm (49%).
+At 52% starting utilization the 3.331 mm2 of cells and SRAMs need a core of 6.41 mm2. The die is
+3.60 x 1.80 mm with a core of 6.375 mm2 (52.3%), as the design plan derives it.
