@@ -85,6 +85,14 @@ chip grid must connect to them. The static IR drop limit is 3% per rail in all: 
 slice and 1.0% in the top's grid. The sign-off measured them with ideal supplies at each level's
 pins, so the chip grid above TopMetal2 may use what the block leaves of the 3%.
 
+Fill
+----
+
+The GDS carries no metal or Activ fill, only fill cells in the rows. The kit's density rules
+(global 35% on Metal1 to Metal5 and Activ, 25% on TopMetal1 and TopMetal2, and 25% in every
+800 um window) fail on it until the chip's fill covers the block (``make drc-extra``, release
+record). The kit's extra rules found no marker on it.
+
 Port budgets
 ------------
 

@@ -33,4 +33,6 @@ post-route hold repair    hawkfish   route (flow)    +1.083      0          +0.0
 sign-off, 3.60 x 1.80     bin_slice  sign-off PASS   +0.758      0          +0.036      0         0      379,551       closure_outline.rst
 sign-off, 3.60 x 1.80     hawkfish   sign-off PASS   +1.155      0          +0.038      0         0      216,003       closure_outline.rst
 flat, 3.60 x 1.80         both       GDS             +0.712      0          +0.043      -         -      -             closure_outline.rst
+release, clean --release  both       sign-off PASS   +0.758      0          +0.036      0         0      -             release.rst
+kit deck, top GDS         hawkfish   DRC             -           -          -           -         2,168  -             release.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

@@ -14,18 +14,19 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: signed off at the fixed outline.** Both levels were rebuilt from their RTL
+**Status: signed off at the fixed outline, release 1.0 (tag `v1.0`).** Both levels were rebuilt from their RTL
 on the 3.60 x 1.80 mm die that the locked limits fix (6.48 mm2, aspect ratio 2.0, 52.3% flat
 starting utilization) and ended in SIGNOFF PASS: bin_slice with 28 checks and hawkfish with 30,
 including the levels check and the locked goals on latency and outline. The project's own checks
 passed on the same layout: flat timing of both levels, scan shift through all twelve chains, the
 four-state reset check, the latency of each slice in RTL and routed netlist, and the hand-off view
-check. Record: runs/closure_outline.rst.
+check. A clean `make signoff SIGNOFF_FLAGS=--release` of commit 25d79f5 gave the same figures
+(runs/release.rst). Records: runs/closure_outline.rst and runs/release.rst.
 
 ## Targets and results
 
 Figures come from the sign-off runs on the layout of commit 9ffda41 (layout sources unchanged
-since). Timing is at the
+since), which the clean release run of commit 25d79f5 reproduced exactly. Timing is at the
 slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC) is named.
 
 | target (specification) | measured | where |
@@ -93,10 +94,17 @@ The team tools, their versions and the step that each runs are listed in
 Closed in this release: the outline fixed at 52%, flow timing correlated with the sign-off (the
 strip's setup gap went from 0.26 ns optimistic to 0.05 ns pessimistic), hold at its causes (552
 delay cells against 1,864 before), the dead drivers of replaced scan outputs, the top's hand-off
-views with their own check, and the bus plan as built.
+views with their own check, the bus plan as built, and the kit's extra DRC rules on the top's GDS
+(no marker).
 
 Open:
 
+- Density: the block carries no metal or Activ fill, and the kit's density rules (global 35% on
+  Metal1 to Metal5 and Activ, 25% on the top metals and in every 800 um window) fail on the top's
+  GDS (`make drc-extra`, runs/release.rst). The sign-off does not judge density. The kit's extra
+  rules found nothing there.
+- The same deck finds Metal1 pin shapes off the 5 nm grid inside the kit's SRAM layouts (2,048
+  markers, none outside the SRAMs).
 - The IR drop figures assume ideal supplies at each level's pins; the chip grid above the
   block's TopMetal2 pins is not included.
 - Port inputs and outputs keep 523 of the 552 delay cells, because their budgets have a minimum
