@@ -82,8 +82,9 @@ Power
 The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are the horizontal TopMetal2
 straps, 5 um wide in pairs, which run over the whole die at a sixth of the slice pitch, and the
 chip grid must connect to them. The static IR drop limit is 3% per rail in all: 2.0% inside each
-slice and 1.0% in the top's grid. The sign-off measured them with ideal supplies at each level's
-pins, so the chip grid above TopMetal2 may use what the block leaves of the 3%.
+slice and 1.0% in the top's grid. With ideal supplies at each level's pins the sign-off measured
+0.038% inside a slice and 0.072% in the top's grid (worst rail, release layout), 0.11% in all, so
+the chip's grid above TopMetal2 may take up to 2.89% of the 3% per rail.
 
 Fill
 ----
