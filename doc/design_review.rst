@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the statement of work alone, by working
 concrete cases through it. A second reading added cases S1 to S5. The floorplan at the fixed
-outline was reviewed in the same way against the changed plan, and added cases F1 to F12. Each finding below names the
+outline was reviewed in the same way against the changed plan, and added cases F1 to F12. The
+clock gating that saves power was reviewed against the plan with its new Clock gating section,
+and added cases G1 to G7. Each finding below names the
 failing case, the fix that went into the specification (doc/plan.rst, doc/interface.rst) and the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``); run records
 are in runs/.
@@ -167,3 +169,38 @@ are in runs/.
      - The slice's unit counts summed to 20,009 against the stated 20,007.
      - The units table gives the four lanes together (16,222).
      - Synthesis report of the slice.
+   * - G1
+     - high
+     - The top's output data and markers behind their gate, if not reset, keep the values of a core reset that came mid-frame (the enable is low from the next cycle), and stay unknown after power-up.
+     - The plan states that they are reset asynchronously with ``hist_out_valid``, as the RTL does.
+     - Four-state reset check on RTL and netlists; bench ``resets``.
+   * - G2
+     - medium
+     - A register with a synchronous reset behind a gate resets only while its gate is open, so a reset of the AXI domain alone leaves such a register stale.
+     - The plan gates only the listed groups and states that a gated group with a synchronous reset has the reset in its enable, as ``hf_regs`` already does.
+     - Bench ``resets`` and ``tables``.
+   * - G3
+     - medium
+     - The marker line's enable is the OR of its own stages; unreset, a netlist simulation starts it unknown and the gated clock never clears it.
+     - The valid and marker lines are reset asynchronously.
+     - Four-state reset check on netlists; the workload on the routed netlists (``make latency-netlist``).
+   * - G4
+     - low
+     - Enables written for beats 0 to 3 leave bins 8 to 15 unprocessed at L = 2.
+     - Enables are given per lane cycle (a beat below 16 / L); the RTL uses valid alone at L = 2.
+     - Bench ``workload``, ``halo`` and ``borders`` on RTL with L = 2 (not built); L = 4 as built.
+   * - G5
+     - low
+     - The table gave 192 flip-flops for the read register and both look-ahead words (576), and named the bin shift register two ways.
+     - Count and name corrected.
+     - None needed.
+   * - G6
+     - low
+     - The output gate's enable comes from slice 0's ``out_valid`` port and reaches a gate that is clocked earlier than its registers, a path the port budget did not name.
+     - The path is timed at the top like any other, and flat across both levels.
+     - Setup and gating checks in the top's sign-off and in flat timing.
+   * - G7
+     - low
+     - With the read register and both look-ahead words on one gate, the enable's term for the first look-ahead adds no edge, because stage 10 of a pixel falls between a read and a second look-ahead in every line of 258 slots; a mutant that drops it would survive.
+     - The enable is beat 0 valid at stage 2 or 18, and the plan states that every line runs all its pixel slots.
+     - Bench ``workload``, ``borders`` and ``raster`` (RTL and netlists); the same bench with the enable cut to the reads alone fails.

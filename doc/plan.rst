@@ -195,7 +195,7 @@ Slice schedule
 ~~~~~~~~~~~~~~
 
 The slice runs four lanes (L = 4). Lane cycle m = 0 to 3 takes bins 4m to 4m + 3 of the slice's
-16, so a pixel is finished in four cycles, and the lanes hold their operands in the other four.
+16, so a pixel is finished in four cycles, and the lanes' clocks are gated off in the other four.
 
 ============================  ======================  ==================================================
 step                          time                    notes
@@ -291,6 +291,55 @@ shift      both ports       40 ns     scan shift at 25 MHz, each domain on chain
 * Modes: ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1). Full
   scan; top chains 0 to 7 are the slices' (two each), 8 to 10 the top's core domain and 11 its AXI
   domain.
+
+Clock gating
+~~~~~~~~~~~~
+
+The register groups below sit behind an ``hf_clock_gate``, whose enable comes from registers of
+its own clock in the cycle before the edge that it passes. ``scan_en`` opens every gate in shift
+mode. A gated register holds its value, so each enable covers every cycle in which the
+register's value is later read. A gated group with a synchronous reset has the reset in its
+enable, as in ``hf_regs``. Stage s of the slice's delay line holds the ``ctl_*`` beat that
+entered the slice input register s cycles earlier (stage 0). A lane cycle is a beat below 16 / L.
+
+=============================================  =====  ====================================================  =========
+registers                                      flops  enable (cycle before the edge)                        duty
+=============================================  =====  ====================================================  =========
+lane stage A, each lane                        76     stage 21 valid with a lane cycle                      4 / 8
+zone coefficient register                      48     as lane stage A                                       4 / 8
+lane stage B, each lane                        113    stage 22 valid with a lane cycle                      4 / 8
+bin shift register                             192    as lane stage B                                       4 / 8
+lane stage C, each lane                        12     stage 23 valid with a lane cycle                      4 / 8
+result buffer                                  96     stage 24 valid with beat 0 to 6                       7 / 8
+valid and beat delay lines, stages 1 to 24     96     a valid beat in any of stages 0 to 24                 busy
+marker delay line, stages 1 to 24              96     a marker in any of stages 0 to 24                     markers
+write assembly slot k                          24     ``hist_valid`` with beat k                            1 / 8
+read register, look-ahead 1 and 2              576    beat 0 valid at stage 2 or 18                         1 / 8
+seed window                                    400    ``win_valid``                                         1 / 8
+kernel staging copy and active copy            200    their ``cfg_*`` word; ``ctl_sof`` at stage 0          rare
+top output data and markers                    100    ``slice_valid`` or ``hist_out_valid``                 busy
+=============================================  =====  ====================================================  =========
+
+Flop counts are per slice, per lane for the lane stages, and the top's for its output register. The
+duty is the share of cycles with the enable high while lines are processed, at L = 4.
+
+The read register and the two look-ahead words load on the same edge within a line (the read of
+pixel c + 2 and the look-ahead words of pixels c + 1 and c), so they shift as one register on one
+gate. Every line runs all 258 pixel slots, so the reads and the second look-ahead cover every edge
+on which one of them loads. The extra shifts at the first two and the last two of these edges in a
+line move words that are never read. The lanes' operands after lane cycle 3 were never read, so the lanes, the coefficient register
+and the shift register now hold lane cycle 3 through beats 4 to 7. The result buffer's last load
+that is read happens in beat 6. A beat in stage s was in stage s - 1 in the cycle before, so the
+beat line is enabled whenever a stage that reads it is valid. The valid and marker lines are reset
+asynchronously, so that their enables start known, and they shift only zeros while their enable is
+low, so gating them changes no value.
+
+The top's output data and markers are reset asynchronously with ``hist_out_valid``, and take zeros
+from the slices whenever ``slice_valid`` is low, so they hold zero while their enable is low. Their
+enable comes from slice 0's ``out_valid`` port, which is timed to the gate at the top. The top's
+input data register (``beat_data``) and the slice input registers stay on the free clock, so that
+they can be clocked early for hold at the ports. Latency, throughput and the values at the ports do
+not change.
 
 Floorplan
 ---------
