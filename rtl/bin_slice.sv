@@ -37,7 +37,6 @@ module bin_slice #(
   // Delay-line stages count cycles from the slice input register, which holds ctl beat 0 of
   // output pixel c at U+8c+8. A pixel start at a stage loads its register at the next edge.
   localparam int READ_STAGE           = 2;   // read register at U+8c+11
-  localparam int LOOKAHEAD1_STAGE     = 10;  // look-ahead 1 at U+8c+19
   localparam int LOOKAHEAD2_STAGE     = 18;  // look-ahead 2 at U+8c+27
   localparam int LANE_STAGE           = 21;  // bin index in stage A, zone in the coefficient register
   localparam int PAIR_STAGE           = 22;  // bin pair shift register at U+8c+31
@@ -62,7 +61,6 @@ module bin_slice #(
   logic [OUTPUT_STAGE:0][3:0]     ctl_marker_delay;  // sof, sol, eol, eof
   logic                           read_request;
   logic                           read_capture;
-  logic                           lookahead1_load;
   logic                           lookahead2_load;
   logic                           pair_load;
   logic                           frame_start;
@@ -74,6 +72,9 @@ module bin_slice #(
   logic [2:0]                     lane_cycle;
   logic                           upper_zone;
   logic [1:0][11:0]               output_pair;
+  logic [2:0]                     lane_enable;       // lane stages A, B, C
+  logic                           line_clk;
+  logic                           marker_clk;
 
   // SLICE INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,7 +104,23 @@ module bin_slice #(
   end
 
   // CTL DELAY LINE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valid and marker lines only shift zeros while no stage holds a one. A beat is read only
+  // in a valid stage, and it came from a stage that was valid in the cycle before.
+  hf_clock_gate u_line_gate (
+    .clk        (clk),
+    .enable     (|ctl_valid_delay),
+    .test_enable(scan_en),
+    .clk_gated  (line_clk)
+  );
+
+  hf_clock_gate u_marker_gate (
+    .clk        (clk),
+    .enable     (|ctl_marker_delay),
+    .test_enable(scan_en),
+    .clk_gated  (marker_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_valid_delay[OUTPUT_STAGE:1] <= '0;
     end else begin
@@ -111,14 +128,21 @@ module bin_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    ctl_beat_delay[BEAT_STAGES-1:1]  <= ctl_beat_delay[BEAT_STAGES-2:0];
-    ctl_marker_delay[OUTPUT_STAGE:1] <= ctl_marker_delay[OUTPUT_STAGE-1:0];
+  always_ff @(posedge line_clk) begin
+    ctl_beat_delay[BEAT_STAGES-1:1] <= ctl_beat_delay[BEAT_STAGES-2:0];
+  end
+
+  // The marker line is reset so that its own enable starts known.
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_marker_delay[OUTPUT_STAGE:1] <= '0;
+    end else begin
+      ctl_marker_delay[OUTPUT_STAGE:1] <= ctl_marker_delay[OUTPUT_STAGE-1:0];
+    end
   end
 
   assign read_request    = ctl_valid_delay[0] && ctl_beat_delay[0] == 3'd0;
   assign read_capture    = ctl_valid_delay[READ_STAGE] && ctl_beat_delay[READ_STAGE] == 3'd0;
-  assign lookahead1_load = ctl_valid_delay[LOOKAHEAD1_STAGE] && ctl_beat_delay[LOOKAHEAD1_STAGE] == 3'd0;
   assign lookahead2_load = ctl_valid_delay[LOOKAHEAD2_STAGE] && ctl_beat_delay[LOOKAHEAD2_STAGE] == 3'd0;
   assign pair_load       = ctl_valid_delay[PAIR_STAGE] && ctl_beat_delay[PAIR_STAGE] == 3'd0;
   assign frame_start     = ctl_valid_delay[0] && ctl_marker_delay[0][SOF];
@@ -138,9 +162,9 @@ module bin_slice #(
     .line_start     (ctl_marker_delay[0][SOL]),
     .frame_start    (ctl_marker_delay[0][SOF]),
     .read_capture   (read_capture),
-    .lookahead1_load(lookahead1_load),
     .lookahead2_load(lookahead2_load),
     .pair_load      (pair_load),
+    .pair_enable    (lane_enable[1]),
     .lane_bins      (lane_bins)
   );
 
@@ -156,26 +180,35 @@ module bin_slice #(
 
   // KERNEL
   bs_kernel u_kernel (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .slice_id    (slice_id_q),
-    .cfg_valid   (cfg_valid_q),
-    .cfg_addr    (cfg_addr_q),
-    .cfg_data    (cfg_data_q),
-    .frame_start (frame_start),
-    .upper_zone  (upper_zone),
-    .coefficients(coefficients),
-    .halo_shift  (halo_shift)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .slice_id        (slice_id_q),
+    .cfg_valid       (cfg_valid_q),
+    .cfg_addr        (cfg_addr_q),
+    .cfg_data        (cfg_data_q),
+    .frame_start     (frame_start),
+    .upper_zone      (upper_zone),
+    .coefficient_load(lane_enable[0]),
+    .coefficients    (coefficients),
+    .halo_shift      (halo_shift)
   );
 
   // LANES
-  // Lane j takes bin L*m + j in lane cycle m, which enters stage A with beat m.
+  // Lane j takes bin L*m + j in lane cycle m, which enters stage A with beat m. With four lanes
+  // the stages are clocked only in beats 0 to 3, and hold lane cycle 3 through beats 4 to 7.
   if (NUM_LANES == 4) begin : gen_four_lane_cycle
-    // Beats 4 to 7 repeat lane cycle 3, so the idle lanes keep steady operands.
-    assign lane_cycle = ctl_beat_delay[LANE_STAGE][2] ? 3'd3 : ctl_beat_delay[LANE_STAGE];
+    assign lane_cycle = {1'b0, ctl_beat_delay[LANE_STAGE][1:0]};
+
+    for (genvar stage = 0; stage < 3; stage++) begin : gen_lane_enable
+      assign lane_enable[stage] = ctl_valid_delay[LANE_STAGE + stage] && !ctl_beat_delay[LANE_STAGE + stage][2];
+    end
   end else begin : gen_two_lane_cycle
     assign lane_cycle = ctl_beat_delay[LANE_STAGE];
+
+    for (genvar stage = 0; stage < 3; stage++) begin : gen_lane_enable
+      assign lane_enable[stage] = ctl_valid_delay[LANE_STAGE + stage];
+    end
   end
 
   assign upper_zone = lane_cycle >= 3'(LANE_CYCLES / 2);
@@ -187,6 +220,8 @@ module bin_slice #(
 
     bs_lane u_lane (
       .clk         (clk),
+      .scan_en     (scan_en),
+      .stage_enable(lane_enable),
       .records     (records),
       .bin_index   ({slice_id_q, local_bin}),
       .coefficients(coefficients),
@@ -200,13 +235,22 @@ module bin_slice #(
   if (NUM_LANES == 4) begin : gen_four_lanes
     logic [2:0]            result_beat;
     logic [3:0][1:0][11:0] result_pairs;
+    logic                  result_clk;
 
     // The lanes deliver pairs 2m and 2m+1 in beat m. Those enter the buffer at positions m-1 and m,
     // and the buffer moves on one pair a beat, so pair k reaches position 0 in beat k. Position 3
     // is read only after it takes pair 7, so it needs no select.
     assign result_beat = ctl_beat_delay[OUTPUT_STAGE];
 
-    always_ff @(posedge clk) begin
+    // Loads in beat 7 would only be read in the next pixel's beat 0, which takes the lanes.
+    hf_clock_gate u_result_gate (
+      .clk        (clk),
+      .enable     (ctl_valid_delay[OUTPUT_STAGE] && result_beat != 3'd7),
+      .test_enable(scan_en),
+      .clk_gated  (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
       for (int position = 0; position < 3; position++) begin
         if (result_beat == 3'(position + 1)) begin
           result_pairs[position] <= corrected[1:0];

@@ -13,9 +13,9 @@ module bs_hist_buffer #(
   input  logic        line_start,
   input  logic        frame_start,
   input  logic        read_capture,
-  input  logic        lookahead1_load,
   input  logic        lookahead2_load,
   input  logic        pair_load,
+  input  logic        pair_enable,        // pair load and the shifts that follow it
   output logic [NUM_LANES-1:0][11:0] lane_bins  // bins L*m to L*m+L-1, m cycles after a pair load
 );
 
@@ -37,9 +37,8 @@ module bs_hist_buffer #(
   logic             sram_write;
   logic             sram_read;
   logic [8:0]       sram_address;
-  logic             read_clk;
-  logic             lookahead1_clk;
-  logic             lookahead2_clk;
+  logic             lookahead_clk;
+  logic             pair_clk;
 
   // WRITE ASSEMBLY
   for (genvar slot = 0; slot < 8; slot++) begin : gen_assembly
@@ -126,43 +125,33 @@ module bs_hist_buffer #(
   end
 
   // READ REGISTER AND LOOK-AHEAD
-  hf_clock_gate u_read_gate (
+  // Within a line the three loads fall on the same edge, once per pixel slot, so the words shift as
+  // one register on one gate. The extra shifts at the ends of a line move words that are never read.
+  // Every line runs all its pixel slots, so the reads and the last look-ahead cover every edge.
+  hf_clock_gate u_lookahead_gate (
     .clk        (clk),
-    .enable     (read_capture),
+    .enable     (read_capture || lookahead2_load),
     .test_enable(scan_en),
-    .clk_gated  (read_clk)
+    .clk_gated  (lookahead_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    read_word <= read_data;
-  end
-
-  hf_clock_gate u_lookahead1_gate (
-    .clk        (clk),
-    .enable     (lookahead1_load),
-    .test_enable(scan_en),
-    .clk_gated  (lookahead1_clk)
-  );
-
-  always_ff @(posedge lookahead1_clk) begin
+  always_ff @(posedge lookahead_clk) begin
+    read_word       <= read_data;
     lookahead1_word <= read_word;
-  end
-
-  hf_clock_gate u_lookahead2_gate (
-    .clk        (clk),
-    .enable     (lookahead2_load),
-    .test_enable(scan_en),
-    .clk_gated  (lookahead2_clk)
-  );
-
-  always_ff @(posedge lookahead2_clk) begin
     lookahead2_word <= lookahead1_word;
   end
 
   // BIN PAIR SHIFT REGISTER
-  // The top pairs need no select: they reload every cycle, and only their values at a pair load
-  // reach the lanes.
-  always_ff @(posedge clk) begin
+  hf_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (pair_enable),
+    .test_enable(scan_en),
+    .clk_gated  (pair_clk)
+  );
+
+  // The top pairs need no select: they reload at every enabled edge, and only their values at a
+  // pair load reach the lanes.
+  always_ff @(posedge pair_clk) begin
     for (int pair = 0; pair < 8 - PAIRS_PER_LANE_CYCLE; pair++) begin
       pair_shift[pair] <= pair_load ? lookahead2_word[pair] : pair_shift[pair + PAIRS_PER_LANE_CYCLE];
     end

@@ -9,6 +9,7 @@ module bs_kernel (
   input  logic [15:0]     cfg_data,
   input  logic            frame_start,
   input  logic            upper_zone,      // zone 2q+1 for the next cycle
+  input  logic            coefficient_load,
   output logic [5:0][7:0] coefficients,    // k00, k01, k02, k11, k12, k22 of the selected zone
   output logic [3:0]      halo_shift
 );
@@ -22,6 +23,7 @@ module bs_kernel (
   logic             shift_write;
   logic             active_clk;
   logic             shift_clk;
+  logic             coefficient_clk;
 
   // STAGING COPY
   assign base_address = 6'(slice_id) * 6'd6;
@@ -87,7 +89,14 @@ module bs_kernel (
   end
 
   // ZONE SELECT
-  always_ff @(posedge clk) begin
+  hf_clock_gate u_coefficient_gate (
+    .clk        (clk),
+    .enable     (coefficient_load),
+    .test_enable(scan_en),
+    .clk_gated  (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
     coefficients <= upper_zone ? active_words[5:3] : active_words[2:0];
   end
 

@@ -1,6 +1,8 @@
 // Halo of one bin per cycle from the seed window, subtracted and clamped at zero.
 module bs_lane (
   input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic [2:0]            stage_enable,  // stages A, B, C
   input  logic [4:0][4:0][15:0] records,       // [row][column], centre at [2][2]
   input  logic [5:0]            bin_index,
   input  logic [5:0][7:0]       coefficients,  // k00, k01, k02, k11, k12, k22
@@ -24,6 +26,17 @@ module bs_lane (
   logic [18:0]          product_22;
   logic [21:0]          halo_sum;
   logic [21:0]          halo;
+  logic [2:0]           stage_clk;
+
+  // STAGE CLOCKS
+  for (genvar stage = 0; stage < 3; stage++) begin : gen_stage_gate
+    hf_clock_gate u_stage_gate (
+      .clk        (clk),
+      .enable     (stage_enable[stage]),
+      .test_enable(scan_en),
+      .clk_gated  (stage_clk[stage])
+    );
+  end
 
   // STAGE A, MASKED CLASS SUMS
   for (genvar row = 0; row < 5; row++) begin : gen_row
@@ -37,7 +50,7 @@ module bs_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     sum_00 <= amplitude[2][2];
     sum_01 <= 11'(amplitude[1][2]) + 11'(amplitude[3][2]) + 11'(amplitude[2][1]) + 11'(amplitude[2][3]);
     sum_02 <= 11'(amplitude[0][2]) + 11'(amplitude[4][2]) + 11'(amplitude[2][0]) + 11'(amplitude[2][4]);
@@ -48,7 +61,7 @@ module bs_lane (
   end
 
   // STAGE B, PRODUCTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     product_00 <= 17'(sum_00) * 17'(coefficients[0]);
     product_01 <= 19'(sum_01) * 19'(coefficients[1]);
     product_02 <= 19'(sum_02) * 19'(coefficients[2]);
@@ -62,7 +75,7 @@ module bs_lane (
                   + 22'(product_11) + 22'(product_12) + 22'(product_22);
   assign halo     = halo_sum >> halo_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     if (halo > 22'(count)) begin
       corrected <= '0;
     end else begin

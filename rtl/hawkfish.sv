@@ -281,6 +281,7 @@ module hawkfish (
   hf_merge u_merge (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .slice_valid    (out_valid[0]),
     .slice_sof      (out_sof[0]),
     .slice_sol      (out_sol[0]),
