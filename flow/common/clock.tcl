@@ -78,6 +78,18 @@ proc output_register_clock_pins {ports} {
     return $pins
 }
 
+# Clock pins of the registers that the given input ports drive.
+proc input_register_clock_pins {ports} {
+    set pins {}
+    foreach end [get_fanout -from $ports -endpoints_only -flat] {
+        set inst [$end instance]
+        if {[string match sg13g2_*df* [get_property $inst ref_name]]} {
+            dict set pins [get_full_name $inst] [get_pins [get_full_name $inst]/CLK]
+        }
+    }
+    return [dict values $pins]
+}
+
 # Clock pins of the registers of one clock that capture data launched by registers of another.
 proc crossing_capture_pins {launch capture} {
     set captures {}

@@ -19,6 +19,11 @@ set_clock_latency -0.8 $sram_clock_pins
 set output_clock_pins [output_register_clock_pins [get_ports hist_out_*]]
 puts "clock: [llength $output_clock_pins] output registers built late"
 set_clock_latency 0.15 $output_clock_pins
+
+# The histogram input registers are built 0.15 ns early, as in the strips, for hold at the ports.
+set input_clock_pins [input_register_clock_pins [get_ports hist_in_*]]
+puts "clock: [llength $input_clock_pins] input registers built early"
+set_clock_latency -0.15 $input_clock_pins
 clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 
 # PORT BUDGETS
@@ -49,7 +54,9 @@ report_block_clock_pins bin_slice clk
 # TIMING REPAIR
 repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05 {*}$hold_options
+# The repair keeps this margin for later stages too: setup repair on global routes pads hold to it
+# again where the tree has skew on purpose. The repair on extracted wires uses the same 0.03 ns.
+repair_timing -hold -hold_margin 0.03 {*}$hold_options
 detailed_placement
 global_route -end_incremental
 global_connect

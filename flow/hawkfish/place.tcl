@@ -10,6 +10,10 @@ repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# One tie cell serves up to eight pins nearby, the fanout limit.
+merge_tie_cells sg13g2_tielo L_LO 8 60
+merge_tie_cells sg13g2_tiehi L_HI 8 60
+
 # LEGAL PLACEMENT
 detailed_placement
 improve_placement

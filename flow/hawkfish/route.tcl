@@ -25,12 +25,13 @@ report_clock_arrivals {clk_core clk_axi}
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # Closing the session reroutes the changed nets, and in congested places a repaired net can come back
-# longer than repair priced it. Repair then runs again, three rounds at most.
+# longer than repair priced it. Repair then runs again, three rounds at most. Hold keeps the margin
+# of the tree stage, as does the repair on extracted wires, which pads what routing breaks.
 foreach round {1 2 3} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
     repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.05 {*}$hold_options
+    repair_timing -hold -hold_margin 0.03 {*}$hold_options
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
