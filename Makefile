@@ -172,7 +172,31 @@ SIGNOFF_FLAGS ?=
 signoff: bin_slice views hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault
+	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault \
+	  cell-budget cell-budget-fault records
+
+# CELL BUDGET AND RECORDS
+# Placed and delay cells of the whole design against the targets of release 1.1, from both levels'
+# sign-off, and the power and cell records of each level.
+CELL_BUDGET := --placed-max 104560 --delay-max 150
+RECORDS_DIR := $(BUILD)/records
+
+.PHONY: cell-budget cell-budget-fault records
+cell-budget:
+	python3 scripts/cell_budget.py $(BUILD)/signoff/bin_slice $(BUILD)/signoff/hawkfish $(CELL_BUDGET)
+
+cell-budget-fault:
+	rm -rf $(BUILD)/cell-budget-fault
+	! python3 scripts/cell_budget.py $$(python3 tests/cases/cell_budget_fault.py $(BUILD)/signoff/bin_slice $(BUILD)/cell-budget-fault) \
+	  $(BUILD)/signoff/hawkfish $(CELL_BUDGET) 2> $(BUILD)/cell-budget-fault.log
+	grep -q 'delay cells over' $(BUILD)/cell-budget-fault.log
+
+records:
+	mkdir -p $(RECORDS_DIR)
+	for block in bin_slice hawkfish; do \
+	  python3 scripts/power_record.py $(BUILD)/signoff/$$block > $(RECORDS_DIR)/power_$$block.rst && \
+	  python3 scripts/cell_accounting.py $(BUILD)/signoff/$$block > $(RECORDS_DIR)/cells_$$block.rst || exit 1; \
+	done
 
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice

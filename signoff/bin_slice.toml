@@ -75,3 +75,9 @@ reason = "the strip's reset comes synchronized from the top, so no synchronizer 
 # The seed line buffer's SRAM is outside the strip; the top's bench needs its model.
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# POWER
+# Release 1.1 target at the workload: 15% under release 1.0 (15.68 mW).
+[[goal]]
+figure = "power_mw"
+max = 13.3

@@ -120,3 +120,9 @@ reason = "asserted asynchronously, released through the AXI domain's two-flop sy
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is 32 bits wide, so the byte address bits below the word are ignored"
+
+# POWER
+# Release 1.1 target at the workload: four slices at 13.3 mW and the top's own 6.47 mW less 10%.
+[[goal]]
+figure = "power_mw"
+max = 59.0
