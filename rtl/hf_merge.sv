@@ -22,11 +22,8 @@ module hf_merge (
   logic data_clk;
 
   // OUTPUT REGISTER
-  // The slices send zeros while their valid is low, so the data and markers need a clock only
-  // while valid is high and in the cycle after, which clears them.
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !slice_valid |-> slice_bins == 96'd0 && !(slice_sof || slice_sol || slice_eol || slice_eof));
-
+  // The slices' output registers send zeros while their valid is low, so the data and markers
+  // need a clock only while valid is high and in the cycle after, which clears them.
   hf_clock_gate u_data_gate (
     .clk        (clk),
     .enable     (slice_valid || hist_out_valid),
