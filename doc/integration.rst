@@ -42,11 +42,11 @@ Clocks
 * ``clk_core`` enters on the west edge at 115.2 MHz. ``clk_axi`` enters on the south edge and must
   be ``clk_core`` divided by two outside the block, with rising edges aligned at the block's pins.
   The block times the two clocks together, with no exception between them.
-* The clock ports may be skewed within the hold slack of the crossings. On the release layout
+* The clock ports may be skewed within the hold slack of the crossings. On the release 1.1 layout
   (``make flat-timing``) the worst hold slack from ``clk_axi`` to ``clk_core`` registers is
-  0.273 ns and from ``clk_core`` to ``clk_axi`` registers 0.062 ns, both at the fast corner. So
-  ``clk_axi`` may arrive up to 0.06 ns later or 0.27 ns earlier than ``clk_core`` at the pins. Setup
-  across the crossings has over 1 ns to spare.
+  0.188 ns and from ``clk_core`` to ``clk_axi`` registers 0.070 ns, both at the fast corner. So
+  ``clk_axi`` may arrive up to 0.07 ns later or 0.18 ns earlier than ``clk_core`` at the pins. Setup
+  across the crossings has over 1.8 ns to spare.
 * Port budgets count from the mean clock arrival at the block's registers. The block's own trees
   have a mean insertion delay of about 2.5 ns at the slow corner and 1.0 ns at the fast one.
 * In shift mode both clocks run at 25 MHz.
@@ -71,8 +71,8 @@ the routed netlists and were shifted through in simulation (``make scan-check``)
 chain    contents                     flip-flops      clock      ports on the south edge
 =======  ===========================  ==============  =========  ==========================
 0 to 7   two in each slice            1,429 each      clk_core   in west, out east
-8, 9     top, core domain, west       573 and 574     clk_core   in and out west
-10       top, channels and east       105             clk_core   in and out east
+8, 9     top, core domain, west       567 and 568     clk_core   in and out west
+10       top, channels and east       117             clk_core   in and out east
 11       top, AXI domain              811             clk_axi    in and out west
 =======  ===========================  ==============  =========  ==========================
 
@@ -83,8 +83,13 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are the horizon
 straps, 5 um wide in pairs, which run over the whole die at a sixth of the slice pitch, and the
 chip grid must connect to them. The static IR drop limit is 3% per rail in all: 2.0% inside each
 slice and 1.0% in the top's grid. With ideal supplies at each level's pins the sign-off measured
-0.038% inside a slice and 0.072% in the top's grid (worst rail, release layout), 0.11% in all, so
-the chip's grid above TopMetal2 may take up to 2.89% of the 3% per rail.
+0.052% inside a slice and 0.047% in the top's grid (worst rail, release 1.1 layout), 0.10% in
+all, so the chip's grid above TopMetal2 may take up to 2.90% of the 3% per rail.
+
+The block draws 44.5 mW on the bench's workload at the typical corner (each slice 9.59 mW), by
+the sign-off's power check. At the specified operating point (192 of 200 line periods active,
+2,048 of 2,400 cycles busy) the power records estimate 58.4 mW, with the free clock's share held
+constant and the rest scaled by the busy fraction.
 
 Fill
 ----

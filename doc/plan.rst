@@ -123,7 +123,8 @@ seed detector, whose tables map to plain registers and few gates. The lanes are 
 estimate (4,056 cells each on average), but there are four of them, so a slice is 4,000 cells
 over its estimate and the top 8,100 under it. The lane count was chosen by the nearest-77,000
 rule on these figures (50,726 cells with two lanes, 84,546 with four at the first synthesis), and
-the design was neither padded nor cut to come nearer.
+the design was neither padded nor cut to come nearer. The clock gates of release 1.1 (Clock
+gating) bring the synthesis to 20,172 cells per slice and 4,879 at the top, 85,567 in all.
 
 The lane count L (``NUM_LANES``) may be 2 or 4, and is 4. Any other value breaks the beat order, because a
 lane count that does not divide the 16 bins of a slice mixes bins of two lane cycles in one beat.
@@ -431,5 +432,5 @@ scan ports in shift                          10 ns in and out, on the 40 ns cloc
 static IR drop                               3% per rail: 2.0% inside a slice, 1.0% in the top's grid
 latency                                      2 x LINE_PERIOD + 34, equal in all slices (limit 37)
 throughput                                   one pixel per 8 cycles
-cells                                        77,000 in all (est.); 84,894 at synthesis (20,007 per slice, 4,866 top)
+cells                                        77,000 in all (est.); 85,567 at synthesis (20,172 per slice, 4,879 top)
 ===========================================  ==========================================================
