@@ -35,4 +35,12 @@ sign-off, 3.60 x 1.80     hawkfish   sign-off PASS   +1.155      0          +0.0
 flat, 3.60 x 1.80         both       GDS             +0.712      0          +0.043      -         -      -             closure_outline.rst
 release, clean --release  both       sign-off PASS   +0.758      0          +0.036      0         0      -             release.rst
 kit deck, top GDS         hawkfish   DRC             -           -          -           -         2,168  -             release.rst
+gated, three look-aheads  bin_slice  route (flow)    +0.530      0          +0.078      0         0      -             power_recovery.rst
+look-ahead one gate       bin_slice  route (flow)    +0.459      0          +0.067      0         0      -             power_recovery.rst
+ties within 60 um         bin_slice  route (flow)    +0.405      0          +0.073      0         0      376,708       power_recovery.rst
+ties within 60 um         hawkfish   route (flow)    +1.834      0          +0.031      0         0      216,717       power_recovery.rst
+sign-off 1.1, run 1       bin_slice  sign-off FAIL   +0.400      0          +0.074      0         0      376,708       power_recovery.rst
+sign-off 1.1, run 2       bin_slice  sign-off PASS   +0.400      0          +0.074      0         0      376,708       power_recovery.rst
+sign-off 1.1              hawkfish   sign-off PASS   +1.912      0          +0.038      0         0      216,717       power_recovery.rst
+flat 1.1                  both       GDS             +0.405      0          +0.035      -         -      -             power_recovery.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

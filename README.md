@@ -14,36 +14,40 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: signed off at the fixed outline, release 1.0 (tag `v1.0`).** Both levels were rebuilt from their RTL
-on the 3.60 x 1.80 mm die that the locked limits fix (6.48 mm2, aspect ratio 2.0, 52.3% flat
-starting utilization) and ended in SIGNOFF PASS: bin_slice with 28 checks and hawkfish with 30,
-including the levels check and the locked goals on latency and outline. The project's own checks
-passed on the same layout: flat timing of both levels, scan shift through all twelve chains, the
-four-state reset check, the latency of each slice in RTL and routed netlist, and the hand-off view
-check. A clean `make signoff SIGNOFF_FLAGS=--release` of commit 25d79f5 gave the same figures
-(runs/release.rst). Records: runs/closure_outline.rst and runs/release.rst.
+**Status: release 1.1, signed off.** Release 1.1 takes back the power and cells that nothing
+needed: clock gates on the lanes, the shift registers, the result buffer and the delay lines, the
+input registers clocked early for hold at the ports, and tie cells shared between nearby pins.
+Both levels were rebuilt from their RTL on the fixed 3.60 x 1.80 mm die and ended in SIGNOFF PASS
+(bin_slice 29 checks, hawkfish 30), with the locked limits and goals and the power goals of this
+release; the project's own checks passed on the same layout. Release 1.0 is commit dee11f1
+(records: runs/closure_outline.rst, runs/release.rst); release 1.1 is recorded in
+runs/power_recovery.rst.
 
 ## Targets and results
 
-Figures come from the sign-off runs on the layout of commit 9ffda41 (layout sources unchanged
-since), which the clean release run of commit 25d79f5 reproduced exactly. Timing is at the
-slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC) is named.
+Figures come from the sign-off runs on the layout of commit a696474 (layout sources unchanged
+since). Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner
+(min RC) is named. Power is the sign-off's, at the typical corner on the bench's workload.
 
-| target (specification) | measured | where |
+| target | measured | where |
 |---|---|---|
-| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.758 ns; hawkfish +1.155 ns (strips by their views) | sign-off of each level |
-| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.036 ns; hawkfish +0.038 ns, both at the fast corner | sign-off of each level |
-| flat timing across both levels, all four placements, extracted parasitics | setup +0.712 ns, hold +0.043 ns (fast), no negative slack | `make flat-timing` |
-| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.105 ns | sign-off of hawkfish |
-| port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off and flat | signoff/bin_slice.toml, `make flat-timing` |
+| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | sign-off of each level |
+| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | sign-off of each level |
+| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | `make flat-timing` |
+| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | sign-off of hawkfish |
+| port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off (port skew 0.203 ns) and flat | signoff/bin_slice.toml, `make flat-timing` |
 | latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist (table below) | bench, `make latency-netlist` |
 | throughput one pixel per 8 cycles | 8.000 cycles per pixel | bench workload |
-| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.038% (ideal supply at its pins); hawkfish 0.072% (ideal supply at its TopMetal2 pins) | sign-off of each level |
+| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | sign-off of each level |
 | die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | sign-off goals, `make check-floorplan-top` |
-| about 77,000 cells (estimate) | 84,894 after synthesis of the frozen RTL; 104,560 placed with trees, repair and delay cells | design plan, Units |
+| release 1.1: bin_slice power at most 13.3 mW | 9.59 mW (15.68 in release 1.0); about 12.7 mW estimated at the specified operating point | sign-off goal, runs/records/1.1 |
+| release 1.1: hawkfish power at most 59.0 mW | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | sign-off goal, runs/records/1.1 |
+| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | `make cell-budget` |
+| release 1.1: at most 104,560 placed cells in the whole design | 103,151 | `make cell-budget` |
+| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | design plan, Units |
 | 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | layout |
 
-| slice | latency, RTL | latency, routed netlist of 9ffda41 (`make latency-netlist`) |
+| slice | latency, RTL | latency, routed netlist of a696474 (`make latency-netlist`) |
 |---|---|---|
 | 0 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
 | 1 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
@@ -60,6 +64,7 @@ slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC) 
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing`, `make scan-check`, `make latency-netlist` | flat timing of both levels, scan shift through the routed netlists, and the latency of each slice in RTL and routed netlist |
 | `make handoff-check` | each level's Liberty port arcs against routed timing at three corners, and its LEF against the routed DEF |
+| `make cell-budget`, `make records` | the whole design's placed and delay cells against release 1.1's targets, and each level's power and cell records in `build/records/` |
 | `make reset-check`, `make reset-check-netlist` | the four-state reset check on the RTL and on the synthesized netlists |
 | `make bus-report` | the bus plan's figures from the routed top |
 | `make drc-extra` | the kit's DRC deck, extra rules included, on the top's GDS (over an hour) |
@@ -91,36 +96,42 @@ The team tools, their versions and the step that each runs are listed in
 
 ## Closed and open
 
-Closed in this release: the outline fixed at 52%, flow timing correlated with the sign-off (the
-strip's setup gap went from 0.26 ns optimistic to 0.05 ns pessimistic), hold at its causes (552
-delay cells against 1,864 before), the dead drivers of replaced scan outputs, the top's hand-off
-views with their own check, the bus plan as built, and the kit's extra DRC rules on the top's GDS
-(no marker).
+Closed in release 1.1: the power at its causes (clock gates where the power record put the
+registers' clock power, reviewed as cases G1 to G7), the port delay cells at their cause (early
+input registers), one tie cell per pin, and the tree stage's hold margin that later stages
+reused. Closed in release 1.0: the outline fixed at 52%, flow timing correlated with the
+sign-off, the dead drivers of replaced scan outputs, the top's hand-off views with their own
+check, the bus plan as built, and the kit's extra DRC rules on the top's GDS (no marker).
 
 Open:
 
 - Density: the block carries no metal or Activ fill, and the kit's density rules (global 35% on
   Metal1 to Metal5 and Activ, 25% on the top metals and in every 800 um window) fail on the top's
-  GDS (`make drc-extra`, runs/release.rst). The sign-off does not judge density. The kit's extra
-  rules found nothing there.
+  GDS (`make drc-extra`, runs/release.rst, on release 1.0). The sign-off does not judge density.
 - The same deck finds Metal1 pin shapes off the 5 nm grid inside the kit's SRAM layouts (2,048
-  markers, none outside the SRAMs).
+  markers, none outside the SRAMs). `make drc-extra` was not run on the release 1.1 GDS.
 - The IR drop figures assume ideal supplies at each level's pins; the chip grid above the
   block's TopMetal2 pins is not included.
-- Port inputs and outputs keep 523 of the 552 delay cells, because their budgets have a minimum
-  delay of 0 at the mean clock arrival; no early clock on the input registers was tried.
-- Ten mutants survive the bench: nine in the strip (4 of 30 and 5 of 20 in the sign-off's two
-  sets) and one at the top (1 of 20). Each was read as redundant logic that no port shows.
+- The top keeps 120 delay cells: 26 buffers of AXI inputs, whose registers stay on the tree's
+  mean, and hold buffers on the seed window column and the AXI write data and addresses, which
+  copy between gated branches.
+- Eight mutants survive the bench in the strip (4 of 30 and 4 of 20 in the sign-off's two sets),
+  none at the top. One holds the gate of lane stage C open, which changes only power, so no bench
+  can see it; the others were read as redundant logic that no port shows.
+- The power at the specified operating point is an estimate from the workload's records, not a
+  sign-off figure.
 - The top's hand-off timing views time the functional mode only. With `test_mode` free, the
   Liberty writer's setup arc of `rst_core_n` through the test bypass came out 14 to 18 ps
-  pessimistic against routed timing.
-- Building `clk_axi` 0.03 ns late at the fast corner makes it 0.44 ns late at the slow one, which
-  sets the top's worst setup path (+1.155 ns, from the AXI registers into the seed detector).
+  pessimistic against routed timing (release 1.0).
+- `clk_axi` is built later than the `clk_core` registers that capture from it, through a chain
+  of buffers at its port; its mean arrival is 0.10 ns after `clk_core`'s at the fast corner and
+  0.22 ns after at the slow one, by the sign-off.
 
 ## RTL freeze
 
 The RTL is frozen at commit a9e943f (four lanes); a later RTL change needs a reason from a report,
-a review or a failing test, named in its commit. At the first synthesis of the frozen RTL:
+a review or a failing test, named in its commit (release 1.1: the power record). At the first
+synthesis of the frozen RTL:
 
 | level | standard cells | standard-cell area | SRAMs | SRAM area |
 |---|---|---|---|---|
