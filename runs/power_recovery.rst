@@ -150,6 +150,27 @@ Both sign-offs ran with ``--record`` and wrote runs/signoff.csv. The strip's set
 from +0.758 to +0.400 ns: its worst path runs from the active halo shift into lane stage C, and
 the flat run finds the same path. IR drop is 0.052% in the strip and 0.047% at the top.
 
+Clean sign-off with the release bars
+------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once on a fresh clone of commit e6a3449, with an
+empty build folder and an empty home, on eight threads. It synthesized both levels, built them to
+GDS, ran both sign-offs with ``--release`` and the project's own checks, and exited 0 after 51
+minutes. Both routed DEFs were identical to those of the recorded runs.
+
+::
+
+    SIGNOFF PASS bin_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hawkfish: 31 passed; not applicable: frozen, rebuilt, faults
+    flat setup at slow: worst slack 0.405 ns, total negative slack 0.000 ns
+    flat hold at fast: worst slack 0.035 ns, total negative slack 0.000 ns
+    FLAT TIMING PASS
+    SCAN CHECK PASS
+    netlist slice 0 34 ... netlist slice 3 34
+    HANDOFF TIMING hawkfish fast PASS
+    whole design: 103151 placed cells (at most 104560), 128 delay cells (at most 150)
+    CELL BUDGET PASS
+
 Not met or not checked
 ----------------------
 

@@ -43,4 +43,5 @@ sign-off 1.1, run 1       bin_slice  sign-off FAIL   +0.400      0          +0.0
 sign-off 1.1, run 2       bin_slice  sign-off PASS   +0.400      0          +0.074      0         0      376,708       power_recovery.rst
 sign-off 1.1              hawkfish   sign-off PASS   +1.912      0          +0.038      0         0      216,717       power_recovery.rst
 flat 1.1                  both       GDS             +0.405      0          +0.035      -         -      -             power_recovery.rst
+release 1.1, --release    both       sign-off PASS   +0.400      0          +0.074      0         0      -             power_recovery.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

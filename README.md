@@ -19,7 +19,9 @@ needed: clock gates on the lanes, the shift registers, the result buffer and the
 input registers clocked early for hold at the ports, and tie cells shared between nearby pins.
 Both levels were rebuilt from their RTL on the fixed 3.60 x 1.80 mm die and ended in SIGNOFF PASS
 (bin_slice 29 checks, hawkfish 30), with the locked limits and goals and the power goals of this
-release; the project's own checks passed on the same layout. Release 1.0 is commit dee11f1
+release; the project's own checks passed on the same layout. A clean `make signoff
+SIGNOFF_FLAGS=--release` of commit e6a3449 rebuilt the same layout and passed, with the cell
+budget, in 51 minutes (runs/power_recovery.rst). Release 1.0 is commit dee11f1
 (records: runs/closure_outline.rst, runs/release.rst); release 1.1 is recorded in
 runs/power_recovery.rst.
 
