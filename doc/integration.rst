@@ -48,7 +48,8 @@ Clocks
   ``clk_axi`` may arrive up to 0.07 ns later or 0.18 ns earlier than ``clk_core`` at the pins. Setup
   across the crossings has over 1.8 ns to spare.
 * Port budgets count from the mean clock arrival at the block's registers. The block's own trees
-  have a mean insertion delay of about 2.5 ns at the slow corner and 1.0 ns at the fast one.
+  have a mean insertion delay of about 2.3 ns at the slow corner and 0.95 ns at the fast one
+  (clk_core, release 1.1 sign-off).
 * In shift mode both clocks run at 25 MHz.
 
 Resets

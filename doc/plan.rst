@@ -85,7 +85,7 @@ only then is a new start of frame accepted.
 The latency of every bin is 2 x ``LINE_PERIOD`` + 34 cycles, in every slice and every frame.
 
 =======  ============================  ==========================================
-slice    latency in RTL                latency in the routed netlist (9ffda41)
+slice    latency in RTL                latency in the routed netlist (a696474)
 =======  ============================  ==========================================
 0        2 x ``LINE_PERIOD`` + 34      2 x ``LINE_PERIOD`` + 34
 1        2 x ``LINE_PERIOD`` + 34      2 x ``LINE_PERIOD`` + 34

@@ -69,14 +69,14 @@ figure.
 Clock tree
 ----------
 
-The strip's tree fell from 3.99 to 2.38 mW, most of it because the leaf buffers behind the new
-gates now toggle only in the gates' cycles. It has 677 cells against 583, for the 15 new gated
-branches. A tree of inverters alone (``-buf_list`` of the inverters), tried on the placed strip,
-came out with 795 cells and about 4% more tree power than the tree builder's own choice, judged
-at the tree stage on placement estimates with one activity for both (the clock at every edge,
-0.1 on data); it was not taken. The top's clk_core tree is
-built to the slices' internal latency (2.5 ns at the slow corner), because the strips' SRAM
-clocks are built 1.0 ns early and the slices' registers follow; its cells fell from 602 to 458.
+The strip's tree fell from 3.99 to 2.38 mW, most of it because the leaf buffers behind the new gates
+now toggle only in the gates' cycles. It has 677 cells against 583, for the 15 new gated branches. A
+tree of inverters alone (``-buf_list`` of the inverters), tried on the placed strip, came out with
+795 cells and about 4% more tree power than the tree builder's own choice, judged at the tree stage
+on placement estimates with one activity for both (the clock at every edge, 0.1 on data); it was not
+taken. The top's clk_core tree is built to the slices' internal latency (mean arrival 2.29 ns at the
+slow corner), because the strips' SRAM clocks are built 1.0 ns early and the slices' registers
+follow; its cells fell from 602 to 458.
 
 Port delay cells
 ----------------
