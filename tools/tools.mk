@@ -51,6 +51,7 @@ LAYPNR_ALLOW_cts := --allow CTS-9357,STA-1556
 # The router holds no step for the technology LEF's density, current density and preferred via
 # enclosure rules, which the sign-off's decks and grid check judge instead.
 LAYPNR_ALLOW_route := --allow STA-1556,DRT-9890
+LAYPNR_ALLOW_eco := $(LAYPNR_ALLOW_route)
 FLOW_COMMON := $(filter-out flow/common/constraints.tcl,$(wildcard flow/common/*.tcl))
 
 # The hook names the checks by which a stage passes. Before the tree, setup and hold are not judged,
@@ -64,6 +65,7 @@ STAGE_CHECKS_global := clocked timed
 STAGE_CHECKS_place := placement power_grid clocked timed
 STAGE_CHECKS_cts := placement power_grid clocked timed
 STAGE_CHECKS_route := placement power_grid clocked timed routed route_violations antennas
+STAGE_CHECKS_eco := $(STAGE_CHECKS_route)
 
 # block, stage, script, inputs
 define layout_stage
