@@ -34,7 +34,8 @@ $(eval $(call layout_stage,bin_slice,4_global,global,$(BUILD)/bin_slice/3_scan.o
 $(eval $(call layout_stage,bin_slice,5_place,place,$(BUILD)/bin_slice/4_global.odb))
 $(eval $(call layout_stage,bin_slice,6_cts,cts,$(BUILD)/bin_slice/5_place.odb))
 $(eval $(call layout_stage,bin_slice,7_route,route,$(BUILD)/bin_slice/6_cts.odb))
-$(BUILD)/bin_slice/final.def: $(BUILD)/bin_slice/7_route.odb
+$(eval $(call layout_stage,bin_slice,8_eco,eco,$(BUILD)/bin_slice/7_route.odb))
+$(BUILD)/bin_slice/final.def: $(BUILD)/bin_slice/8_eco.odb
 	test -s $@
 $(eval $(call stream_rule,bin_slice,$(SRAM_LEFS),$(SRAM_GDS)))
 bin_slice: $(BUILD)/bin_slice/final.gds
@@ -55,7 +56,8 @@ $(eval $(call layout_stage,hawkfish,4_global,global,$(BUILD)/hawkfish/3_scan.odb
 $(eval $(call layout_stage,hawkfish,5_place,place,$(BUILD)/hawkfish/4_global.odb))
 $(eval $(call layout_stage,hawkfish,6_cts,cts,$(BUILD)/hawkfish/5_place.odb))
 $(eval $(call layout_stage,hawkfish,7_route,route,$(BUILD)/hawkfish/6_cts.odb))
-$(BUILD)/hawkfish/final.def: $(BUILD)/hawkfish/7_route.odb
+$(eval $(call layout_stage,hawkfish,8_eco,eco,$(BUILD)/hawkfish/7_route.odb))
+$(BUILD)/hawkfish/final.def: $(BUILD)/hawkfish/8_eco.odb
 	test -s $@
 $(eval $(call stream_rule,hawkfish,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bin_slice.lef,$(BUILD)/bin_slice/final.gds $(SRAM_GDS)))
 hawkfish: $(BUILD)/hawkfish/final.gds

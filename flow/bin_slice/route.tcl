@@ -50,34 +50,10 @@ check_placement
 detailed_route -output_drc $build_dir/reports/7_route.drc -verbose 1
 save_stage 7_route
 
-# REPAIR ON EXTRACTED WIRES
-# A net that the router leads round the SRAMs can come out far longer than its global route and break
-# a capacitance limit, and the routed clock trees can differ from their global routes by 0.1 ns, which
-# breaks hold on short paths between trees. Such nets are buffered, such ends padded, and the changed
-# nets routed again.
-read_extracted_wires $build_dir/7_route.spef
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 {*}$repair_options
-repair_timing -hold -hold_margin 0.03 {*}$hold_options
-detailed_placement
-global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-detailed_route -output_drc $build_dir/reports/7_route.drc -verbose 1
 check_antennas -report_file $build_dir/reports/7_route.antenna.rpt
 
-check_supplies
-check_constraints
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-
-# EXTRACTED TIMING
-# After the database and DEF are written, since extraction drops the router's patches.
-read_extracted_wires $build_dir/final.spef
+# ROUTED TIMING
+# The ECO stage repairs what routing broke, on these extracted wires.
+read_extracted_wires $build_dir/7_route.spef
 report_clock_arrivals clk
 report_timing_summary $build_dir/reports/7_route
-stop_if_routed_missed
-report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,45 @@
+set repair_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 7_route
+set_layout_dont_use
+
+# START
+read_eco_parasitics $build_dir/7_route.spef
+report_timing_summary $build_dir/reports/8_eco_start
+report_eco_slack start
+set start [layout_snapshot]
+
+# REPAIR ON EXTRACTED WIRES
+# A net that the router leads round the SRAMs can come out far longer than its global route and break
+# a capacitance limit, and the routed clock trees can differ from their global routes by 0.1 ns, which
+# breaks hold on short paths between trees. Such nets are buffered and such ends padded.
+remove_fillers
+set_routing_room TopMetal1
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_options
+repair_timing -hold -hold_margin 0.03 {*}$hold_options
+place_changed_cells $start
+global_route -end_incremental
+
+# ROUTE, ANTENNAS AND FILL
+route_changed_nets $start $build_dir/reports/8_eco
+
+check_supplies
+check_constraints {rst_core_n rst_axi_n}
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+save_stage 8_eco
+
+# EXTRACTED TIMING
+# After the database and DEF are written, since extraction drops the router's patches.
+read_extracted_wires $build_dir/final.spef
+report_eco_changes $start $build_dir/reports/8_eco.changes
+report_eco_slack end
+report_clock_arrivals {clk_core clk_axi}
+report_block_clock_pins bin_slice clk
+report_timing_summary $build_dir/reports/8_eco
+stop_if_routed_missed
+report_check_types -max_slew -max_capacitance -max_fanout -violators
