@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault check-floorplan-top check-floorplan-top-fault ci-flow clean-layout
+.PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault check-floorplan-spare-fault check-floorplan-top check-floorplan-top-fault ci-flow clean-layout
 all: hawkfish
 
 # SIMULATION
@@ -123,9 +123,10 @@ equivalence: $(BUILD)/equivalence-bin_slice/verdict.txt
 check-floorplan: $(BUILD)/bin_slice/4_global.odb
 	$(call run_check,bin_slice,$(BUILD)/bin_slice/4_global.odb)
 
+# Spare cells exist from the legal placement on, and are judged there.
 check-floorplan-placed: $(BUILD)/bin_slice/5_place.odb $(BUILD)/hawkfish/5_place.odb
-	$(call run_check,bin_slice,$(BUILD)/bin_slice/5_place.odb)
-	$(call run_check,hawkfish,$(BUILD)/hawkfish/5_place.odb)
+	CHECK_SPARES=1 $(call run_check,bin_slice,$(BUILD)/bin_slice/5_place.odb)
+	CHECK_SPARES=1 $(call run_check,hawkfish,$(BUILD)/hawkfish/5_place.odb)
 
 # The check must fail on the faulted copy and name both faults.
 check-floorplan-fault: $(BUILD)/bin_slice/4_global.odb
@@ -134,6 +135,16 @@ check-floorplan-fault: $(BUILD)/bin_slice/4_global.odb
 	grep -E '^FAIL' $(BUILD)/checks/floorplan_fault.log
 	grep -q 'is MX, not R0' $(BUILD)/checks/floorplan_fault.log
 	grep -q 'port out_valid is on the west edge' $(BUILD)/checks/floorplan_fault.log
+
+# The check must fail on a spare cluster short of its MUX2, an open spare input and a spare flip-flop
+# under dont_touch.
+check-floorplan-spare-fault: $(BUILD)/bin_slice/5_place.odb
+	mkdir -p $(BUILD)/checks
+	! CHECK_SPARES=1 $(call run_check,bin_slice,$<,tests/cases/spare_fault_floorplan.tcl) > $(BUILD)/checks/floorplan_spare_fault.log 2>&1
+	grep -E '^FAIL' $(BUILD)/checks/floorplan_spare_fault.log
+	grep -q 'spare cluster lanes_0 has no mux2' $(BUILD)/checks/floorplan_spare_fault.log
+	grep -q 'spare_write_0_nand2/B is floating' $(BUILD)/checks/floorplan_spare_fault.log
+	grep -q 'spare_control_0_flop is dont_touch' $(BUILD)/checks/floorplan_spare_fault.log
 
 # The top's floorplan at its starting netlist, with the partition's synthesized area in each slice.
 # Scan chains are judged after global placement, where they are stitched.
@@ -175,7 +186,7 @@ signoff: bin_slice views hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault \
-	  cell-budget cell-budget-fault records
+	  cell-budget cell-budget-fault spare-report spare-report-fault records
 
 # CELL BUDGET AND RECORDS
 # Placed and delay cells of the whole design against the targets of release 1.1, from both levels'
@@ -192,6 +203,26 @@ cell-budget-fault:
 	! python3 scripts/cell_budget.py $$(python3 tests/cases/cell_budget_fault.py $(BUILD)/signoff/bin_slice $(BUILD)/cell-budget-fault) \
 	  $(BUILD)/signoff/hawkfish $(CELL_BUDGET) 2> $(BUILD)/cell-budget-fault.log
 	grep -q 'delay cells over' $(BUILD)/cell-budget-fault.log
+
+# SPARE CELLS
+# Spares of each level by kind and region, and the worst distance from a logic cell to the nearest
+# free spare of each kind.
+SPARE_BOUND := 100
+spare_report = python3 scripts/spare_report.py $(1) --lef $(CELL_LEF) --bound $(SPARE_BOUND)
+
+.PHONY: spare-report spare-report-fault
+spare-report: $(BUILD)/bin_slice/final.def $(BUILD)/hawkfish/final.def scripts/spare_report.py
+	$(call spare_report,$(BUILD)/bin_slice/final.def)
+	$(call spare_report,$(BUILD)/hawkfish/final.def)
+
+# The report must fail on a strip without the lanes' MUX2 spares and with one spare input open.
+spare-report-fault: $(BUILD)/bin_slice/final.def scripts/spare_report.py tests/cases/spare_fault.py
+	mkdir -p $(BUILD)/checks
+	python3 tests/cases/spare_fault.py $< $(BUILD)/checks/spare_fault.def lanes
+	! $(call spare_report,$(BUILD)/checks/spare_fault.def) > $(BUILD)/checks/spare_fault.log
+	grep -E '^FAIL' $(BUILD)/checks/spare_fault.log
+	grep -q 'region lanes holds no mux2' $(BUILD)/checks/spare_fault.log
+	grep -q 'spare_write_0_nand2/B is floating' $(BUILD)/checks/spare_fault.log
 
 records:
 	mkdir -p $(RECORDS_DIR)

@@ -417,6 +417,115 @@ AXI4-Lite, ``clk_axi``, ``rst_axi_n``, ``irq``, ``scan_en``,     south  under th
 ``scan_out`` 0 to 7 and 10, ``scan_in`` 10                       south  under the east column, 3,470 to 3,580
 ===============================================================  =====  ===========================================
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after the layout is frozen can be made in metal
+alone. They are placed in clusters with the legal placement, after the scan chains are stitched,
+and every cluster holds one cell of each kind below and two tie cells that hold its inputs, eight
+pins on each:
+
+==========  ===================  ==========================  ==============================
+kind        cell                 inputs low (``tielo``)      inputs high (``tiehi``)
+==========  ===================  ==========================  ==============================
+``nand2``   sg13g2_nand2_1       A, B
+``nor2``    sg13g2_nor2_1        A, B
+``inv``     sg13g2_inv_2                                     A
+``buf``     sg13g2_buf_2                                     A
+``mux2``    sg13g2_mux2_1        A0, A1                      S
+``a21o``    sg13g2_a21o_1                                    A1, A2, B1
+``flop``    sg13g2_sdfrbp_1      D, SCE                      SCD, RESET_B
+==========  ===================  ==========================  ==============================
+
+The flip-flop's clock is on the level's core clock (``clk`` in the slice, ``clk_core`` at the
+top), so the tree builder takes it as a sink, and its reset is released. The cells are named
+``spare_<region>_<n>_<kind>``, the ties ``spare_<region>_<n>_tielo`` and ``_tiehi``, and their
+nets ``spare_<region>_<n>_low`` and ``_high``. A net never takes its tie cell's name, because the
+two would clash in the Verilog netlist.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+The aim is a spare of every kind within 100 um of every logic cell, measured between cell centres,
+so that a fix needs no long new wire. Logic cells here are all standard cells except fillers, tie
+cells, antenna diodes, buffers, delay cells and the clock tree's cells, because a fix on a buffer
+is a resize or a removal and needs no spare. We cut each region into the
+fewest equal tiles whose centre lies within a reach of every point of the tile, and put a cluster at
+each centre. On the release 1.1 layout the reach sets the count as below (nine cells a cluster,
+share of the level's placed cells):
+
+==========  ==============  ===========  ===========  ============  =========  =========
+reach (um)  slice clusters  slice share  slice worst  top clusters  top share  top worst
+==========  ==============  ===========  ===========  ============  =========  =========
+100         46              1.8%         94 um        53            5.1%       93 um
+140         22              0.8%         136 um       30            2.9%       132 um
+200         13              0.5%         177 um       19            1.8%       181 um
+300         9               0.3%         252 um       13            1.2%       244 um
+==========  ==============  ===========  ===========  ============  =========  =========
+
+A count of 1% (about 26 clusters in a slice and 10 at the top) leaves spares some 130 um from the
+slice's logic, and at the top it cannot give each region a cluster. The top's 4,600 logic cells are
+spread thinly over the west column, the seed SRAMs' shared bands and the east column, and it is the
+area and not the cell count that sets the number of clusters. We take the 100 um reach at both
+levels. A slice carries 414 spare cells and the top 477, 1.7% and 5.0% of the other placed cells of
+the routed levels, and the whole design 2,133. The cell budget counts them apart from the placed
+cells.
+
+The gates and ties cost only leakage. The flip-flops cost clock power, because their clock runs
+free and its tree must branch out to every cluster. At the bench's workload a slice takes 10.42 mW
+against 9.59 mW without spares (0.23 mW in the spare flip-flops and 0.60 mW in the clock branches
+that reach them), and the top's own logic 6.86 mW against 6.07 mW. Both stay under the release's
+power goals, and the whole design comes to about 48.7 mW against 59.0 mW.
+
+Regions follow the data flow:
+
+======  ========  ===============================================  ======================================  ============
+level   region    area                                             logic                                   clusters
+======  ========  ===============================================  ======================================  ============
+slice   write     band under the western SRAM                      input registers, write path             5 x 2
+slice   control   band under the middle SRAM                       delay line, read and look-ahead words   5 x 2
+slice   lanes     band under the eastern SRAM, and the east end    lanes, window, kernel                   9 x 2, 4 x 2
+top     regs      west column below the histogram input pins       AXI slave and registers                 3 x 3
+top     input     west column from those pins to the seed SRAMs    input checks, seed detector             3 x 5
+top     seed      east of the seed SRAMs, and each pair's band     seed line buffer                        2 x 6, 2, 2
+top     channels  first 100 um of each channel                     west column logic that spills over      1 each
+top     merge     east column from the lowest to the highest       output merge                            1 x 10
+                  output pin
+======  ========  ===============================================  ======================================  ============
+
+A cluster is about 20 um wide in three rows (the flip-flop, then the tie cells, NAND, NOR, inverter
+and buffer, then the MUX2 and AND-OR) and is fixed on legal sites before legalization, which moves
+the cells around it. Left movable, single spares in the lanes' dense band were pushed 35 um out of
+their cluster. The legalizer refuses fixed cells under the pin room kept at the SRAMs, which fills
+the seed SRAMs' shared bands but for one row, and a cluster there lies in that row as one line.
+
+Protection and scan
+~~~~~~~~~~~~~~~~~~~
+
+* The gates, the tie cells and the tie nets are dont_touch, so design repair, tie repair, timing
+  repair and the tie merge leave them alone.
+* The flip-flops are not dont_touch, because the tree builder must move their clock pins onto its
+  leaves and stops on a dont_touch sink. Nothing else reaches them, since their outputs are open.
+* The scan chains are stitched at global placement, before the spares exist. The spare flip-flops
+  stay off the chains with their scan enable low, and the floorplan check lists them. The scan
+  shift check traces each chain back from its scan output, so the spares do not enter it.
+
+An ECO on the routed database clears dont_touch on the chosen spare and its tie net, takes the
+inputs off the tie net, connects the fix, destroys the wires of the changed nets and routes them
+again. A spare flip-flop keeps its clock leaf, or is moved to a leaf of ``clk_axi`` for a fix in
+the register file. A spare whose output drives a net counts as in use.
+
+Checks
+~~~~~~
+
+* ``make spare-report`` prints the spares of each level by kind and region and the worst distance
+  from a logic cell to a free spare of each kind. It fails on a region without one of the kinds, a
+  spare of another cell, an input that no tie cell holds, a tie over eight pins or a distance over
+  100 um.
+* ``make check-floorplan-placed`` counts the clusters (46 in the slice, 53 at the top) and checks
+  their kinds, ties and dont_touch on the placed databases.
+* ``make spare-report-fault`` and ``make check-floorplan-spare-fault`` must fail on damaged copies.
+
 Budgets
 -------
 

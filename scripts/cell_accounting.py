@@ -11,6 +11,7 @@ REPAIR_PREFIXES = (
     "rebuffer", "split", "buffer", "input", "output", "max_cap", "max_length", "fanout", "load_slew", "wire",
 )
 ADDED_CLASSES = (
+    "spare cells",
     "clock tree buffers and inverters",
     "clock gates",
     "scan (lockup latches, stitching)",
@@ -112,8 +113,14 @@ def is_filler(cell):
     return cell.startswith(("sg13g2_fill", "sg13g2_decap"))
 
 
+def is_spare(name):
+    return re.fullmatch(r"spare_[a-z]+_\d+_\w+", name) is not None
+
+
 def added_class(name, cell):
     leaf = name.rsplit(".", 1)[-1]
+    if is_spare(name):
+        return "spare cells"
     if cell.startswith("sg13g2_tie"):
         return "tie cells"
     if cell.startswith("sg13g2_antenna"):

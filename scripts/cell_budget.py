@@ -3,7 +3,7 @@ import json
 import sys
 from pathlib import Path
 
-from cell_accounting import added_class, is_filler, is_macro, listed_input, read_components
+from cell_accounting import added_class, is_filler, is_macro, is_spare, listed_input, read_components
 
 
 def fail(message):
@@ -24,8 +24,9 @@ def read_level(folder):
     placed = {name: cell for name, cell in layout.items() if not is_filler(cell) and not is_macro(cell)}
     if len(placed) != placed_figure:
         fail(f"{len(placed)} DEF cells are neither fillers nor macros, where placed_cells is {placed_figure}")
+    spares = sum(map(is_spare, placed))
     delay = sum(added_class(name, cell) == "hold and delay cells" for name, cell in placed.items())
-    return top, layout, len(placed), delay
+    return top, layout, len(placed) - spares, delay, spares
 
 
 def main():
@@ -36,18 +37,21 @@ def main():
     parser.add_argument("--delay-max", type=int, required=True)
     arguments = parser.parse_args()
 
-    partition, _, partition_placed, partition_delay = read_level(arguments.partition)
-    top, top_layout, top_placed, top_delay = read_level(arguments.top)
+    partition, _, partition_placed, partition_delay, partition_spares = read_level(arguments.partition)
+    top, top_layout, top_placed, top_delay, top_spares = read_level(arguments.top)
     copies = sum(cell == partition for cell in top_layout.values())
     if copies == 0:
         fail(f"the top {top} holds no {partition}")
 
     placed = top_placed + copies * partition_placed
     delay = top_delay + copies * partition_delay
+    spares = top_spares + copies * partition_spares
     print(f"{partition}: {partition_placed} placed cells, {partition_delay} delay cells, {copies} copies")
     print(f"{top}: {top_placed} placed cells, {top_delay} delay cells")
     print(f"whole design: {placed} placed cells (at most {arguments.placed_max}), "
           f"{delay} delay cells (at most {arguments.delay_max})")
+    print(f"spare cells, outside the placed cells: {partition_spares} in {partition}, {top_spares} in {top}, "
+          f"{spares} in the whole design")
     faults = []
     if placed > arguments.placed_max:
         faults.append(f"{placed - arguments.placed_max} placed cells over")

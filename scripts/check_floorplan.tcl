@@ -9,6 +9,7 @@ set targets {
         supply_layer TopMetal1
         max_utilization 70.0
         scan_chains 2
+        spare_clusters 46
     }
     hawkfish {
         die {3600.0 1800.0}
@@ -27,8 +28,11 @@ set targets {
         supply_layer TopMetal2
         max_utilization 70.0
         scan_chains 4
+        spare_clusters 53
     }
 }
+
+set spare_kinds {nand2 nor2 inv buf mux2 a21o flop tielo tiehi}
 
 set block_name $::env(CHECK_BLOCK)
 read_db $::env(CHECK_DB)
@@ -299,10 +303,11 @@ if {$wrong > 5} {
 if {$stage eq "floorplan"} {
     puts "scan: not judged before the chains are stitched"
 } else {
-    # The net that drives a pin, followed back through buffers and pairs of inverters.
+    # The net that drives a pin, followed back through buffers and pairs of inverters. The scan
+    # enable reaches the east column through some 33 repeaters.
     proc source_net {net} {
         set inverted 0
-        for {set depth 0} {$depth < 32} {incr depth} {
+        for {set depth 0} {$depth < 64} {incr depth} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -321,11 +326,14 @@ if {$stage eq "floorplan"} {
 
     set plain 0
     set scan 0
+    set off_chain 0
     set enable [[$block findBTerm scan_en] getNet]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_dfrbp* $master]} { incr plain }
-        if {[string match sg13g2_sdfrbp* $master]} {
+        if {[string match spare_* [$inst getName]] && [string match sg13g2_sdfrbp* $master]} {
+            incr off_chain
+        } elseif {[string match sg13g2_sdfrbp* $master]} {
             incr scan
             if {[source_net [[$inst findITerm SCE] getNet]] ne $enable} { fault "[$inst getName] does not take scan_en" }
             if {[[$inst findITerm SCD] getNet] eq "NULL"} { fault "[$inst getName] is on no chain" }
@@ -346,8 +354,82 @@ if {$stage eq "floorplan"} {
         }
     }
     puts "scan: $scan scan flip-flops, $chains chains end on a scan flip-flop"
+    if {$off_chain} {
+        puts "scan: $off_chain spare flip-flops stay off the chains, their scan enable tied low, because the chains are stitched before the spares are placed"
+    }
     if {$chains != [dict get $target scan_chains]} {
         fault "$chains chains are stitched, not [dict get $target scan_chains]"
+    }
+}
+
+# SPARES
+# Spare cells are placed with the legal placement. Where the database should hold them, every cluster
+# has each kind, its gates and ties are dont_touch, and each input is held by a tie cell of at most
+# eight loads, or for the flip-flop's clock, by the clock.
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z]+)_(\d+)_(\w+)$} [$inst getName] -> region index kind]} {
+        dict set spares ${region}_$index $kind $inst
+    }
+}
+set counts {}
+dict for {cluster cells} $spares {
+    dict for {kind inst} $cells {
+        dict incr counts $kind
+    }
+}
+if {[dict size $spares]} {
+    puts "spares: [dict size $spares] clusters, [tcl::mathop::+ {*}[dict values $counts]] cells ([join [lmap {kind count} $counts { list $kind $count }] {, }])"
+} else {
+    puts "spares: none"
+}
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+    if {[dict size $spares] != [dict get $target spare_clusters]} {
+        fault "[dict size $spares] spare clusters are placed, not [dict get $target spare_clusters]"
+    }
+    set open 0
+    set loose {}
+    dict for {cluster cells} $spares {
+        foreach kind $spare_kinds {
+            if {![dict exists $cells $kind]} {
+                fault "spare cluster $cluster has no $kind"
+            }
+        }
+        dict for {kind inst} $cells {
+            if {$kind eq "flop" && [$inst isDoNotTouch]} {
+                fault "[$inst getName] is dont_touch, which stops the clock tree"
+            } elseif {$kind ne "flop" && ![$inst isDoNotTouch]} {
+                fault "[$inst getName] is not dont_touch"
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {$net eq "NULL"} {
+                    incr open
+                    if {$open <= 5} { fault "[$inst getName]/$pin is floating" }
+                    continue
+                }
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+                }
+                if {$kind eq "flop" && $pin eq "CLK"} {
+                    if {$driver eq "" && ![llength [$net getBTerms]]} { fault "[$inst getName]/CLK is on [$net getName], which nothing drives" }
+                } elseif {![string match sg13g2_tie* $driver]} {
+                    incr open
+                    if {$open <= 5} { fault "[$inst getName]/$pin is on [$net getName], which no tie cell holds" }
+                } elseif {![$net isDoNotTouch]} {
+                    if {![dict exists $loose [$net getName]]} { fault "[$net getName] is not dont_touch" }
+                    dict set loose [$net getName] 1
+                } elseif {[llength [$net getITerms]] - 1 > 8} {
+                    fault "[$net getName] holds [expr {[llength [$net getITerms]] - 1}] spare pins, over 8"
+                }
+            }
+        }
+    }
+    if {$open > 5} {
+        fault "[expr {$open - 5}] more spare inputs are not tied"
     }
 }
 

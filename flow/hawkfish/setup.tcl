@@ -10,6 +10,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/routing.tcl
 source $flow_dir/common/placement.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/eco.tcl
 
 # Placement times setup at the slow corner, with the strip's routed timing views. The tree and routing

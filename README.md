@@ -67,6 +67,7 @@ since). Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless 
 | `make flat-timing`, `make scan-check`, `make latency-netlist` | flat timing of both levels, scan shift through the routed netlists, and the latency of each slice in RTL and routed netlist |
 | `make handoff-check` | each level's Liberty port arcs against routed timing at three corners, and its LEF against the routed DEF |
 | `make cell-budget`, `make records` | the whole design's placed and delay cells against release 1.1's targets, and each level's power and cell records in `build/records/` |
+| `make spare-report` | each level's spare cells by kind and region, and the worst distance from a logic cell to a spare of each kind |
 | `make reset-check`, `make reset-check-netlist` | the four-state reset check on the RTL and on the synthesized netlists |
 | `make bus-report` | the bus plan's figures from the routed top |
 | `make drc-extra` | the kit's DRC deck, extra rules included, on the top's GDS (over an hour) |
