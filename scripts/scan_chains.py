@@ -80,6 +80,17 @@ def trace(module, modules, index):
     return list(reversed(flops)), inversions
 
 
+def scan_flops(module, modules, prefix=""):
+    """Every scan flip-flop below a module, with its instance path."""
+    found = []
+    for name, (master, _) in module.cells.items():
+        if master.startswith(SCAN_FLOPS):
+            found.append(prefix + name)
+        elif master in modules:
+            found.extend(scan_flops(modules[master], modules, f"{prefix}{name}/"))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top")
@@ -106,6 +117,19 @@ def main():
         if inversions % 2:
             raise ValueError(f"chain {index} inverts its data")
         print(f"+length{index}={len(flops)}")
+
+    # Spare flip-flops are placed after the chains are stitched and stay off them. Any other scan
+    # flip-flop off every chain is a fault.
+    on_chains = {flop for flops, _ in chains for flop in flops}
+    spares = []
+    for flop in scan_flops(top, modules):
+        if flop in on_chains:
+            continue
+        if not re.fullmatch(r"spare_[a-z]+_\d+_flop", flop.rsplit("/", 1)[-1]):
+            raise ValueError(f"scan flip-flop {flop} is on no chain")
+        spares.append(flop)
+    print(f"{len(spares)} spare flip-flops on no chain: placed after the chains were stitched, "
+          "scan enable tied low, output open", file=sys.stderr)
 
     # Ties the scan input of the middle flip-flop of one chain low, in a copy of the netlist that holds it.
     if options.break_chain is not None:
