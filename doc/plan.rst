@@ -526,6 +526,32 @@ Checks
   their kinds, ties and dont_touch on the placed databases.
 * ``make spare-report-fault`` and ``make check-floorplan-spare-fault`` must fail on damaged copies.
 
+ECO stage
+---------
+
+Each level ends its layout with an ECO stage (``flow/bin_slice/eco.tcl``, ``flow/hawkfish/eco.tcl``)
+that runs one round of edits on the routed database. Every build uses it, because the repair on
+extracted wires is such a round: nets that the router leads round the SRAMs can come out longer than
+their global routes and break a capacitance limit, and the routed clock trees differ from their
+global routes by up to 0.1 ns, which breaks hold on short paths between trees.
+
+A round takes these steps:
+
+* The routed database of the route stage is loaded and timed on extracted wires. The flow extracts
+  them with the kit's rules and the sign-off's corner factors; a round on a released database takes
+  the sign-off's own parasitics from ``ECO_PARASITICS`` instead.
+* The edits are made: design-rule repair with a 10% margin and hold repair to 0.03 ns.
+* Cells that kept their master and place are locked while the new and resized cells are legalized,
+  so nothing else moves.
+* The changed nets are routed incrementally, globally and then in detail. The antenna check runs
+  after each detailed route, and up to three rounds of diode repair follow while it finds a
+  violation.
+* Fillers are placed again before each detailed route, and the GDS is streamed from the result.
+
+The stage writes the number of cells added, removed, resized and moved and of nets rerouted, and
+the slack at both corners before and after, to its log, and lists each change in
+``reports/8_eco.changes``.
+
 Budgets
 -------
 
