@@ -186,7 +186,7 @@ signoff: bin_slice views hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault \
-	  cell-budget cell-budget-fault spare-report spare-report-fault records
+	  cell-budget cell-budget-fault spare-report spare-report-fault scan-offchain-fault records
 
 # CELL BUDGET AND RECORDS
 # Placed and delay cells of the whole design against the targets of release 1.1, from both levels'
@@ -203,6 +203,17 @@ cell-budget-fault:
 	! python3 scripts/cell_budget.py $$(python3 tests/cases/cell_budget_fault.py $(BUILD)/signoff/bin_slice $(BUILD)/cell-budget-fault) \
 	  $(BUILD)/signoff/hawkfish $(CELL_BUDGET) 2> $(BUILD)/cell-budget-fault.log
 	grep -q 'delay cells over' $(BUILD)/cell-budget-fault.log
+
+# SCAN FLIP-FLOPS OFF THE CHAINS
+# The chain tracer lists the spare flip-flops, which stay off the chains, and must fail on any other
+# scan flip-flop that no chain holds: here a strip's spare renamed.
+.PHONY: scan-offchain-fault
+scan-offchain-fault: $(BUILD)/bin_slice/final.v $(BUILD)/hawkfish/final.v scripts/scan_chains.py
+	mkdir -p $(BUILD)/checks
+	sed 's/\bspare_lanes_0_flop\b/lanes_0_flop/' $(BUILD)/bin_slice/final.v > $(BUILD)/checks/offchain_fault.v
+	! python3 scripts/scan_chains.py hawkfish $(BUILD)/checks/offchain_fault.v $(BUILD)/hawkfish/final.v \
+	  > /dev/null 2> $(BUILD)/checks/offchain_fault.log
+	grep -q 'lanes_0_flop is on no chain' $(BUILD)/checks/offchain_fault.log
 
 # SPARE CELLS
 # Spares of each level by kind and region, and the worst distance from a logic cell to the nearest
