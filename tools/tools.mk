@@ -57,7 +57,7 @@ FLOW_COMMON := $(filter-out flow/common/constraints.tcl,$(wildcard flow/common/*
 # The hook names the checks by which a stage passes. Before the tree, setup and hold are not judged,
 # scan inputs are open from the swap until the chains are stitched, and the rails reach
 # the cells only once they are legal. Limits wait for the clock trees, since an unbuffered clock net
-# breaks slew and pulse width.
+# breaks slew and pulse width. The ECO stage, the last, judges them on the extracted wires.
 STAGE_CHECKS_floorplan := clocked timed
 STAGE_CHECKS_pdn := power_grid clocked timed
 STAGE_CHECKS_scan := power_grid clocked
@@ -65,7 +65,7 @@ STAGE_CHECKS_global := clocked timed
 STAGE_CHECKS_place := placement power_grid clocked timed
 STAGE_CHECKS_cts := placement power_grid clocked timed
 STAGE_CHECKS_route := placement power_grid clocked timed routed route_violations antennas
-STAGE_CHECKS_eco := $(STAGE_CHECKS_route)
+STAGE_CHECKS_eco := $(STAGE_CHECKS_route) limits
 
 # block, stage, script, inputs
 define layout_stage
