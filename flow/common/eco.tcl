@@ -129,13 +129,16 @@ proc report_eco_slack {label} {
 }
 
 # Detailed routing of the changed nets, then antenna repair and routing again while the check
-# finds violations on rerouted long nets, three rounds at most.
+# finds violations on rerouted long nets, three rounds at most. The router's own antenna cure is
+# left out: on a loaded routed database it judged untouched nets by their old global routes and
+# moved a seed SRAM's output net onto other layers, 100 fF against its limit of 64 fF. Diodes cure
+# what the check finds on the detailed wires instead.
 proc route_changed_nets {snapshot report_prefix} {
     set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     filler_placement $fillers
     global_connect
     check_placement
-    detailed_route -output_drc $report_prefix.drc -verbose 1
+    detailed_route -output_drc $report_prefix.drc -verbose 1 -skip_antennas
     foreach round {1 2 3} {
         set violations [check_antennas -report_file $report_prefix.antenna.rpt]
         puts "eco: antenna check round $round, $violations nets in violation"
@@ -150,7 +153,7 @@ proc route_changed_nets {snapshot report_prefix} {
         filler_placement $fillers
         global_connect
         check_placement
-        detailed_route -output_drc $report_prefix.drc -verbose 1
+        detailed_route -output_drc $report_prefix.drc -verbose 1 -skip_antennas
     }
     error "eco: antenna violations remain after three rounds of repair"
 }
