@@ -50,7 +50,8 @@
       "+test=raster",
       "+test=borders",
       "+test=halo",
-      "+test=tables"
+      "+test=tables",
+      "+test=beats"
     ]
   },
   "spec": "doc/plan.rst",

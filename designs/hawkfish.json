@@ -61,7 +61,8 @@
       "+test=raster",
       "+test=borders",
       "+test=halo",
-      "+test=tables"
+      "+test=tables",
+      "+test=beats"
     ]
   },
   "spec": "doc/interface.rst",

@@ -760,6 +760,8 @@ module hawkfish_tb;
     tables_t     t2;
     tables_t     t3;
     tables_t     t4;
+    tables_t     t5;
+    tables_t     t6;
     frame_plan   f;
     longint      start;
     longint      e;
@@ -906,6 +908,49 @@ module hawkfish_tb;
     expect_reg(ADDR_STATUS, 32'h1, 32'h307);
     expect_reg(ADDR_HALO_SHIFT, 32'h0);
     wait_edge(idle_after(f, 1) + 40);
+
+    // core reset while the slices hold the last beat of a frame, one edge before it reaches the port
+    start = cycle + 12;
+    f = frame_for(start, t4, 1);
+    f.seed_percent = 40;
+    wait_edge(start + LINE_BEATS - 1 + 2 * longint'(t4.line_period) + LATENCY - 1);
+    core_reset(4);
+    wait_cycles(20);
+    expect_reg(ADDR_STATUS, 32'h200, 32'h707);
+
+    // core reset in the configuration words that follow a commit
+    t5 = random_tables(rng, 2080);
+    write_tables(t5);
+    commit();
+    start = cycle + 12;
+    f = frame_for(start, t5, 2);
+    f.stop_after = 13;
+    wait_edge(start + 12);
+    core_reset(4);
+    wait_cycles(20);
+    expect_reg(ADDR_STATUS, 32'h200, 32'h707);
+
+    // core reset late in a frame of seeds; the next frame starts over their records in the seed buffer
+    t6 = random_tables(rng, 2080);
+    t6.halo_shift = 4'(rng.range(4, 6));
+    write_tables(t6);
+    commit();
+    start = cycle + 12;
+    f = frame_for(start, t6, 6);
+    f.seed_percent = 100;
+    f.border_percent = 100;
+    e = start + 5 * 2080 + 1000;
+    f.stop_after = e + 1 - start;
+    wait_edge(e);
+    core_reset(4);
+    wait_cycles(20);
+    commit();
+    start = cycle + 12;
+    f = frame_for(start, t6, 2);
+    f.seed_percent = 5;
+    f.border_percent = 0;
+    wait_edge(idle_after(f, 2) + 40);
+    expect_reg(ADDR_STATUS, 32'h1, 32'h707);
   endtask
 
   // REGISTERS
@@ -1144,6 +1189,50 @@ module hawkfish_tb;
     clear_status(3'b111);
     wait_edge(idle_after(f, 2) + 40);
     expect_reg(ADDR_STATUS, 32'h0, 32'h407);
+  endtask
+
+  // MISSING BEAT AT EACH BEAT OF A PIXEL
+  // The pixel that loses beat k is picked with a saturated bin in beats 0 to k - 1, so that a seed
+  // recorded from its accepted beats alone would change row 0.
+
+  function automatic int first_saturated_beat(pixel_t p, int threshold);
+    int first;
+    first = BEATS;
+    for (int b = 0; b < 64; b++)
+      if (p[b] >= 12'(threshold) && (b % 16) / 2 < first)
+        first = (b % 16) / 2;
+    return first;
+  endfunction
+
+  task automatic test_beats();
+    tables_t   t;
+    frame_plan f;
+    longint    start;
+    int        c;
+    start_run();
+    write_reg(ADDR_IRQ_ENABLE, 32'h2);
+    t = random_tables(rng, 2080);
+    t.halo_shift = 4'(rng.range(5, 7));
+    write_tables(t);
+    commit();
+
+    for (int k = 0; k < BEATS; k++) begin
+      start = cycle + 12;
+      f = frame_for(start, t, 2);
+      f.seed_percent = 70;
+      f.border_percent = 70;
+      c = rng.range(2, 200);
+      while (k > 0 && c < PIXELS - 3 && first_saturated_beat(f.pixel(1, c), int'(t.sat_threshold)) >= k)
+        c++;
+      f.error = ERR_MISSING;
+      f.error_line = 1;
+      f.error_offset = BEATS * c + k;
+      wait_edge(idle_after(f, 1) - 30);
+      expect_reg(ADDR_STATUS, 32'h406, 32'h406);
+      wait_edge(idle_after(f, 1));
+      clear_status(3'b111);
+    end
+    wait_cycles(40);
   endtask
 
   // FIRST AND LAST ROWS AND COLUMNS
@@ -1389,7 +1478,7 @@ module hawkfish_tb;
         test_workload();
       end
       "resets": begin
-        watchdog = 60000;
+        watchdog = 110000;
         test_resets();
       end
       "registers": begin
@@ -1411,6 +1500,10 @@ module hawkfish_tb;
       "tables": begin
         watchdog = 70000;
         test_tables();
+      end
+      "beats": begin
+        watchdog = 80000;
+        test_beats();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
