@@ -23,6 +23,7 @@ CLASSES = {
     "registers on the free clock": "free regs",
     "combinational (incl. repair buffers)": "logic",
     "delay cells": "delay",
+    "spare cells": "spares",
     "SRAMs": "SRAMs",
     "partitions": "partitions",
     "other": "other",
@@ -256,7 +257,13 @@ def chain(parent, instance):
 
 # CLASSES
 
+def is_spare(name):
+    return re.fullmatch(r"spare_[a-z]+_\d+_\w+", name) is not None
+
+
 def classify(name, cell, design):
+    if is_spare(name):
+        return "spare cells"
     if name in design.gates:
         return "clock gates"
     if name in design.tree:
@@ -294,7 +301,8 @@ def analyse(folder):
 
     gates = {name for name, row in instances.items() if row[0].startswith("sg13g2_slgcp")}
     tree = groups["clock"] - gates
-    registers = {name for name in groups["sequential"] if instances[name][0].startswith("sg13g2_")}
+    # Spare flip-flops hang on the tree with open outputs, and the sign-off counts no register there.
+    registers = {name for name in groups["sequential"] if instances[name][0].startswith("sg13g2_") and not is_spare(name)}
     if len(registers) != figures["registers"]:
         fail(f"{len(registers)} registers in clocks.log, where report.json says {figures['registers']}")
     odd = {instances[name][0] for name in tree if not re.match(r"sg13g2_(buf|inv)_", instances[name][0])}
