@@ -112,7 +112,11 @@ drc-extra: $(BUILD)/hawkfish/final.gds scripts/drc_markers.py
 runs/%_layout.png: $(BUILD)/%/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ \
 	  -rd width=1200 -rd hide="126 134"
-pictures: runs/bin_slice_layout.png runs/hawkfish_layout.png
+# Spare clusters as red squares over the placed cells (GDS layers 1 and 189: Activ and the cells' outlines).
+runs/%_spares.png: $(BUILD)/%/final.gds $(BUILD)/%/final.def scripts/spare_picture.py
+	klayout -zz -r scripts/spare_picture.py -rd gds=$< -rd spares_def=$(BUILD)/$*/final.def \
+	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200 -rd show="1 189"
+pictures: runs/bin_slice_layout.png runs/hawkfish_layout.png runs/bin_slice_spares.png runs/hawkfish_spares.png
 
 # EQUIVALENCE
 $(eval $(call equivalence_rules,bin_slice,$(BUILD)/bin_slice/4_global.v,clk))
