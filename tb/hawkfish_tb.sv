@@ -1000,6 +1000,17 @@ module hawkfish_tb;
         read_reg(addresses[i] | 12'(rng.below(4)), data);
       end
 
+    // every register again from the top of the map down, and read back once all are written
+    for (int i = addresses.size() - 1; i >= 0; i--) begin
+      logic [31:0] value;
+      value = 32'(rng.next());
+      if (addresses[i] == ADDR_LINE_PERIOD)
+        value[11:0] = 12'(rng.range(2080, 4095));
+      axi_write(addresses[i], value, 4'hF, resp);
+    end
+    foreach (addresses[i])
+      read_reg(addresses[i], data);
+
     // LINE_PERIOD bound
     write_reg(ADDR_LINE_PERIOD, 32'd2400);
     write_reg(ADDR_LINE_PERIOD, 32'd2079, RESP_SLVERR);
