@@ -246,6 +246,13 @@ records:
 	  python3 scripts/cell_accounting.py $(BUILD)/signoff/$$block > $(RECORDS_DIR)/cells_$$block.rst || exit 1; \
 	done
 
+# SURVIVOR PROOFS
+# Strip mutants that the bench cannot catch, each proved to change no register that is read, with a
+# fault case per harness that must fail.
+.PHONY: survivor-proofs
+survivor-proofs:
+	scripts/prove_survivors.sh $(BUILD)/survivor-proofs
+
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice
 include tools/simulation.mk
