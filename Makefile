@@ -190,7 +190,7 @@ signoff: bin_slice views hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault \
-	  cell-budget cell-budget-fault spare-report spare-report-fault scan-offchain-fault records
+	  cell-budget cell-budget-fault spare-report spare-report-fault scan-offchain-fault survivor-proofs records
 
 # CELL BUDGET AND RECORDS
 # Placed and delay cells of the whole design against the targets of release 1.1, from both levels'
