@@ -253,6 +253,14 @@ records:
 survivor-proofs:
 	scripts/prove_survivors.sh $(BUILD)/survivor-proofs
 
+# ECO ROUND ON A RELEASED DATABASE
+# One round of the ECO stage on a level's final database, timed with the parasitics that its
+# sign-off wrote (make eco-round-bin_slice ECO_PARASITICS=DIR with slow_*, typ_* and fast_*.spef).
+eco-round-%:
+	test -n "$(ECO_PARASITICS)" && test -d "$(ECO_PARASITICS)"
+	test -s $(BUILD)/$*/final.odb
+	$(MAKE) -W $(BUILD)/$*/7_route.odb $(BUILD)/$*/final.gds
+
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice
 include tools/simulation.mk

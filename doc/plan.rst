@@ -537,9 +537,11 @@ global routes by up to 0.1 ns, which breaks hold on short paths between trees.
 
 A round takes these steps:
 
-* The routed database of the route stage is loaded and timed on extracted wires. The flow extracts
-  them with the kit's rules and the sign-off's corner factors; a round on a released database takes
-  the sign-off's own parasitics from ``ECO_PARASITICS`` instead.
+* The routed database of the route stage is loaded and timed on extracted wires, which the flow
+  extracts with the kit's rules and the sign-off's corner factors. A round on a released database
+  (``make eco-round-bin_slice ECO_PARASITICS=DIR``, and the same for ``hawkfish``) loads the final
+  database instead and times it with the parasitics that its sign-off wrote into DIR, since those
+  describe the released wires.
 * The edits are made: design-rule repair with a 10% margin and hold repair to 0.03 ns.
 * Cells that kept their master and place are locked while the new and resized cells are legalized,
   so nothing else moves.

@@ -1,3 +1,12 @@
+# The database that an ECO round starts from. The sign-off's parasitics describe the released
+# database, so a round that reads them starts from final, and a build's round from the route stage.
+proc eco_base {} {
+    if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+        return final
+    }
+    return 7_route
+}
+
 # The parasitics of an ECO round. A round on a released database takes the sign-off's own files from
 # ECO_PARASITICS (slow_*, typ_* and fast_*.spef), so that it repairs what the sign-off saw. Without
 # it the routed wires are extracted with the same rules and corner factors.

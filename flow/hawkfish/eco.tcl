@@ -2,11 +2,12 @@ set repair_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage 7_route
+set base [eco_base]
+load_stage $base
 set_layout_dont_use
 
 # START
-read_eco_parasitics $build_dir/7_route.spef
+read_eco_parasitics $build_dir/$base.spef
 report_timing_summary $build_dir/reports/8_eco_start
 report_eco_slack start
 set start [layout_snapshot]
