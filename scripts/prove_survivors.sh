@@ -30,6 +30,17 @@ ctl_start_fault        ctl_start         ctl_start_proof    9 free     FAIL
 active_reset_lost      lost_resets       lost_resets_proof  3 free+ctl PASS
 shift_reset_lost       lost_resets       lost_resets_proof  4 free+ctl PASS
 active_fault           lost_resets       lost_resets_proof  9 free+ctl FAIL
+lane_zone_bit0         lane_zone         lane_zone_proof     0 regs     PASS
+lane_zone_fault        lane_zone         lane_zone_proof     9 regs     FAIL
+input_eol_reset_lost   input_markers     input_markers_proof 0 regs     PASS
+input_eol_fault        input_markers     input_markers_proof 9 regs     FAIL
+commit_again           commit_copy       commit_copy_proof   0 regs     PASS
+commit_fault           commit_copy       commit_copy_proof   9 regs     FAIL
+shift_every_word       shift_staging     shift_staging_proof 0 regs     PASS
+shift_fault            shift_staging     shift_staging_proof 9 regs     FAIL
+stage_c_open           lane_loads        lane_loads_proof    1 regs     PASS
+result_beat_7          lane_loads        lane_loads_proof    2 regs     PASS
+lane_loads_fault       lane_loads        lane_loads_proof    9 regs     FAIL
 "
 
 echo "$proofs" | while read -r name harness module variant period expected; do
