@@ -108,7 +108,8 @@ module lost_resets_proof #(
 
     // Lemmas for induction on the active copy: every processing beat in the slice's delay line came
     // after a start of frame reached the slice, and from then on the copy and the real register agree.
-    if (CTL_START_FIRST) begin : g_lemmas
+    // The fault case leaves them out, so that it must fail on the read check itself.
+    if (CTL_START_FIRST && VARIANT != 9) begin : g_lemmas
       logic started;
 
       always_ff @(posedge clk_core or negedge rst_n) begin
@@ -125,7 +126,7 @@ module lost_resets_proof #(
         end
         assert (!dut.g_slice[q].u_slice.ctl_valid_delay[0] || started || dut.g_slice[q].u_slice.ctl_marker_delay[0][3]);
         assert (!g_ctl_start_first.started || started || frame_start);
-        if (VARIANT == 3 || VARIANT == 9) begin
+        if (VARIANT == 3) begin
           assert (!started || active_copy == active_words);
         end
         if (VARIANT == 4) begin
