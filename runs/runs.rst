@@ -44,4 +44,10 @@ sign-off 1.1, run 2       bin_slice  sign-off PASS   +0.400      0          +0.0
 sign-off 1.1              hawkfish   sign-off PASS   +1.912      0          +0.038      0         0      216,717       power_recovery.rst
 flat 1.1                  both       GDS             +0.405      0          +0.035      -         -      -             power_recovery.rst
 release 1.1, --release    both       sign-off PASS   +0.400      0          +0.074      0         0      -             power_recovery.rst
+sign-off 1.2, spares      bin_slice  sign-off PASS   +0.647      0          +0.062      0         0      387,276       late_changes.rst
+sign-off 1.2, spares      hawkfish   sign-off PASS   +1.785      0          +0.028      0         0      228,685       late_changes.rst
+flat 1.2                  both       GDS             +0.666      0          +0.014      -         -      -             late_changes.rst
+ECO round, sign-off RC    bin_slice  slack checks    +0.647      0          +0.062      -         -      -             late_changes.rst
+ECO round, sign-off RC    hawkfish   slack checks    +1.785      0          +0.042      -         -      -             late_changes.rst
+kit deck, top GDS 1.2     hawkfish   DRC             -           -          -           -         2,158  -             late_changes.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

@@ -14,47 +14,68 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: release 1.1, signed off.** Release 1.1 takes back the power and cells that nothing
-needed: clock gates on the lanes, the shift registers, the result buffer and the delay lines, the
-input registers clocked early for hold at the ports, and tie cells shared between nearby pins.
-Both levels were rebuilt from their RTL on the fixed 3.60 x 1.80 mm die and ended in SIGNOFF PASS
-(bin_slice 29 checks, hawkfish 30), with the locked limits and goals and the power goals of this
-release; the project's own checks passed on the same layout. A clean `make signoff
-SIGNOFF_FLAGS=--release` of commit e6a3449 rebuilt the same layout and passed, with the cell
-budget, in 51 minutes (runs/power_recovery.rst). Release 1.0 is commit dee11f1
-(records: runs/closure_outline.rst, runs/release.rst); release 1.1 is recorded in
-runs/power_recovery.rst.
+**Status: release 1.2, signed off.** Release 1.2 readies the block for late changes on the RTL
+of release 1.1. Both layouts carry spare cells (a NAND2, NOR2, inverter, buffer, MUX2, AND-OR and
+scan flip-flop in each cluster, within 100 um of every logic cell) and end with an ECO stage that
+runs on every build and can run again on a released database with the sign-off's parasitics
+(runs/late_changes.rst). The bench gained runs against the mutants that survived it, and 21 of
+the 26 survivors of six draws are proved, from reset inside the real top, to change no output
+(runs/mutant_survivors.rst). Both levels ended in SIGNOFF PASS (bin_slice 29 checks, hawkfish
+30) with the project's checks (runs/late_changes.rst). No design fault was found, so this release
+has no functional ECO and `eco/` holds no patch.
+
+## Releases
+
+| | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| commit | dee11f1 | c0d220f (layout of a696474) | 4e81acd (sign-off record) |
+| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants |
+| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 |
+| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 |
+| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) |
+| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 |
+| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares |
+| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 |
+| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst |
+
+Setup is the slow corner's and hold the worse of both corners, each from the level's sign-off;
+flat timing is `make flat-timing`. The mutant counts are those of the sets over all modules and
+in control logic.
 
 ## Targets and results
 
-Figures come from the sign-off runs on the layout of commit a696474 (layout sources unchanged
-since). Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner
-(min RC) is named. Power is the sign-off's, at the typical corner on the bench's workload.
+Release 1.1's figures are those of the layout of commit a696474. Release 1.2's come from the
+sign-off runs that recorded runs/signoff.csv (commit 4e81acd, layout sources of commit a650456).
+Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC)
+is named. Power is the sign-off's, at the typical corner on the bench's workload.
 
-| target | measured | where |
-|---|---|---|
-| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | sign-off of each level |
-| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | sign-off of each level |
-| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | `make flat-timing` |
-| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | sign-off of hawkfish |
-| port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off (port skew 0.203 ns) and flat | signoff/bin_slice.toml, `make flat-timing` |
-| latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist (table below) | bench, `make latency-netlist` |
-| throughput one pixel per 8 cycles | 8.000 cycles per pixel | bench workload |
-| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | sign-off of each level |
-| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | sign-off goals, `make check-floorplan-top` |
-| release 1.1: bin_slice power at most 13.3 mW | 9.59 mW (15.68 in release 1.0); about 12.7 mW estimated at the specified operating point | sign-off goal, runs/records/1.1 |
-| release 1.1: hawkfish power at most 59.0 mW | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | sign-off goal, runs/records/1.1 |
-| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | `make cell-budget` |
-| release 1.1: at most 104,560 placed cells in the whole design | 103,151 | `make cell-budget` |
-| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | design plan, Units |
-| 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | layout |
+| target | release 1.1 | release 1.2 | where |
+|---|---|---|---|
+| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | sign-off of each level |
+| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | sign-off of each level |
+| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | `make flat-timing` |
+| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | sign-off of hawkfish |
+| port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off (port skew 0.203 ns) and flat | met, port skew 0.181 ns, and flat | signoff/bin_slice.toml, `make flat-timing` |
+| latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist | the same | bench, `make latency-netlist` |
+| throughput one pixel per 8 cycles | 8.000 cycles per pixel | the same | bench workload |
+| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | sign-off of each level |
+| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | the same | sign-off goals, `make check-floorplan-top` |
+| release 1.1: bin_slice power at most 13.3 mW (at the workload) | 9.59 mW (15.68 in release 1.0); about 12.7 mW estimated at the specified operating point | 10.42 mW; about 13.7 mW estimated at the specified operating point | sign-off goal, runs/records |
+| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | sign-off goal, runs/records |
+| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | `make cell-budget` |
+| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | `make cell-budget` |
+| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | `make spare-report` |
+| release 1.2: at most 2 surviving mutants in each set of the sign-off's draw | - | strip 4 and 4 (not met); top 0 and 0 | sign-off of each level |
+| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | runs/mutant_survivors.rst |
+| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | design plan, Units |
+| 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | the same | layout |
 
-| slice | latency, RTL | latency, routed netlist of a696474 (`make latency-netlist`) |
-|---|---|---|
-| 0 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
-| 1 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
-| 2 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
-| 3 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
+| slice | latency, RTL | latency, routed netlist of a696474 (`make latency-netlist`) | routed netlist, release 1.2 |
+|---|---|---|---|
+| 0 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
+| 1 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
+| 2 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
+| 3 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
 
 ## Build and test
 
@@ -63,11 +84,13 @@ since). Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless 
 | `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks; `bin_slice` through global placement with its floorplan and scan check and fault case, and the equivalence proof; the top's floorplan check on its floorplan and global placement, and its fault case; the four-state reset check and its fault case; sign-off's early checks of both levels |
 | `make bin_slice`, `make views`, `make hawkfish` | each level from its RTL to `build/BLOCK/final.gds`, and the strip's LEF and timing views |
 | `make handoff` | each level's hand-off set in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC per mode and port budgets, with a manifest of checksums |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, and the project's own checks (those below, the spare report and the survivor proofs); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing`, `make scan-check`, `make latency-netlist` | flat timing of both levels, scan shift through the routed netlists, and the latency of each slice in RTL and routed netlist |
 | `make handoff-check` | each level's Liberty port arcs against routed timing at three corners, and its LEF against the routed DEF |
 | `make cell-budget`, `make records` | the whole design's placed and delay cells against release 1.1's targets, and each level's power and cell records in `build/records/` |
 | `make spare-report` | each level's spare cells by kind and region, and the worst distance from a logic cell to a spare of each kind |
+| `make eco-round-bin_slice ECO_PARASITICS=DIR`, `make eco-round-hawkfish ...` | one round of the ECO stage on the level's final database, timed with the sign-off's parasitics in DIR |
+| `make survivor-proofs` | the proofs that the strip's surviving mutants change no output of the top from reset, each with a fault case that must fail |
 | `make reset-check`, `make reset-check-netlist` | the four-state reset check on the RTL and on the synthesized netlists |
 | `make bus-report` | the bus plan's figures from the routed top |
 | `make drc-extra` | the kit's DRC deck, extra rules included, on the top's GDS (over an hour) |
@@ -99,41 +122,61 @@ The team tools, their versions and the step that each runs are listed in
 
 ## Closed and open
 
-Closed in release 1.1: the power at its causes (clock gates where the power record put the
-registers' clock power, reviewed as cases G1 to G7), the port delay cells at their cause (early
-input registers), one tie cell per pin, and the tree stage's hold margin that later stages
-reused. Closed in release 1.0: the outline fixed at 52%, flow timing correlated with the
-sign-off, the dead drivers of replaced scan outputs, the top's hand-off views with their own
-check, the bus plan as built, and the kit's extra DRC rules on the top's GDS (no marker).
+Closed in release 1.2: spare cells at both levels, planned in the design plan and checked by
+the spare report and the floorplan check; the ECO stage in every build, also run once on each
+released layout with the sign-off's parasitics; a record of every surviving mutant of six draws
+with its test or proof (runs/mutant_survivors.rst); the kit's extra DRC rules on the top's GDS
+again (no marker). Release 1.2 found no design fault, so it has no functional ECO. Closed in
+release 1.1: the power at its causes (clock gates where the power record put the registers'
+clock power, reviewed as cases G1 to G7), the port delay cells at their cause (early input
+registers), one tie cell per pin, and the tree stage's hold margin that later stages reused.
+Closed in release 1.0: the outline fixed at 52%, flow timing correlated with the sign-off, the
+dead drivers of replaced scan outputs, the top's hand-off views with their own check, the bus
+plan as built, and the kit's extra DRC rules on the top's GDS (no marker).
 
 Open:
 
+- Mutants: the target of at most two survivors in each set of the sign-off's draw is missed in
+  the strip (4 and 4; the top has none). Six of the eight are proved, from reset inside the real
+  top, to change no output, so no bench can catch them, and the other two (the window's valid
+  bit) are proved only in part. The other draws meet both bars at both levels. Two survivors of
+  other draws stay on a reading (the window's valid bit in the strip's draw 3, and a seed SRAM's
+  clock inverted in the top's draw 2).
+- The interface specification gives no outcome for a core reset within two `clk_axi` edges
+  after a commit's copy: the commit stays pending or is dropped, with `STATUS.DEFAULTS` set,
+  depending on the phase of `clk_axi` (runs/mutant_survivors.rst, top mutant 100). Fixing it
+  needs a decision in the specification, and then a functional ECO.
+- The ECO stage has no path yet for a functional patch (the patched RTL resynthesized and its
+  changed cones mapped onto the spares), and no metal-only change has been tried on the spares.
+- Spares: the top carries 5.0% of its cells as spares, not about 1%, because its logic is spread
+  so thinly that the 100 um reach needs 53 clusters. The spare flip-flops and their clock
+  branches raise the power at the specified operating point to an estimated 13.7 mW a strip and
+  63.1 mW in all, above the figures of the power goals, which are met at the workload.
 - Density: the block carries no metal or Activ fill, and the kit's density rules (global 35% on
   Metal1 to Metal5 and Activ, 25% on the top metals and in every 800 um window) fail on the top's
-  GDS (`make drc-extra`, runs/release.rst, on release 1.0). The sign-off does not judge density.
+  GDS (`make drc-extra`, runs/late_changes.rst on release 1.2). The sign-off does not judge
+  density.
 - The same deck finds Metal1 pin shapes off the 5 nm grid inside the kit's SRAM layouts (2,048
-  markers, none outside the SRAMs). `make drc-extra` was not run on the release 1.1 GDS.
+  markers, none outside the SRAMs).
 - The IR drop figures assume ideal supplies at each level's pins; the chip grid above the
   block's TopMetal2 pins is not included.
-- The top keeps 120 delay cells: 26 buffers of AXI inputs, whose registers stay on the tree's
-  mean, and hold buffers on the seed window column and the AXI write data and addresses, which
-  copy between gated branches.
-- Eight mutants survive the bench in the strip (4 of 30 and 4 of 20 in the sign-off's two sets),
-  none at the top. One holds the gate of lane stage C open, which changes only power, so no bench
-  can see it; the others were read as redundant logic that no port shows.
+- The top keeps 87 hold and delay cells (120 in release 1.1, mostly buffers of AXI inputs and hold
+  buffers on paths between gated branches); their causes were not sorted again for release 1.2.
 - The power at the specified operating point is an estimate from the workload's records, not a
   sign-off figure.
 - The top's hand-off timing views time the functional mode only. With `test_mode` free, the
   Liberty writer's setup arc of `rst_core_n` through the test bypass came out 14 to 18 ps
   pessimistic against routed timing (release 1.0).
 - `clk_axi` is built later than the `clk_core` registers that capture from it, through a chain
-  of buffers at its port; its mean arrival is 0.10 ns after `clk_core`'s at the fast corner and
-  0.22 ns after at the slow one, by the sign-off.
+  of buffers at its port; by the release 1.2 sign-off its mean arrival is 0.06 ns after
+  `clk_core`'s at the fast corner and 0.02 ns after at the slow one (0.10 and 0.22 ns in
+  release 1.1).
 
 ## RTL freeze
 
 The RTL is frozen at commit a9e943f (four lanes); a later RTL change needs a reason from a report,
-a review or a failing test, named in its commit (release 1.1: the power record). At the first
+a review or a failing test, named in its commit (release 1.1: the power record). Release 1.2
+changes no RTL: the sign-off's lock check holds `rtl/` to commit c0d220f. At the first
 synthesis of the frozen RTL:
 
 | level | standard cells | standard-cell area | SRAMs | SRAM area |
