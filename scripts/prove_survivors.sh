@@ -67,6 +67,8 @@ shift_fault            shift_staging     shift_staging_proof 9    regs     pdr  
 stage_c_open           lane_loads        lane_loads_proof    1    regs     pdr         -        PASS
 result_beat_7          lane_loads        lane_loads_proof    2    regs     pdr         -        PASS
 lane_loads_fault       lane_loads        lane_loads_proof    9    regs     pdr         -        FAIL
+seed_words             seed_words        seed_words_proof    0    free     pdr         -        PASS
+seed_words_fault       seed_words        seed_words_proof    9    free     pdr         -        FAIL
 "
 
 echo "$proofs" | while read -r name harness module variant period engine cuts expected; do
