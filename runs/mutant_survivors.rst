@@ -33,8 +33,8 @@ each set of the default draw is met at the top (none) and missed in the strip (f
 the proofs below show that six of the eight change no output of the top, so no bench can catch
 them, and the other two (23 and 25, the window's valid bit) are proved only in part.
 
-Bench runs added
-----------------
+Bench changes
+-------------
 
 * ``beats``: a missing beat at each beat position of a pixel, including the beat of an SRAM write.
 * Core resets on the last output beat of a frame, in the configuration words after a commit, and
@@ -56,8 +56,9 @@ register or enable, with every input of the top free, both resets asserted in th
 in every cycle in which anything reads it, so the mutated strip loads every register that is read
 exactly as the original. The SRAMs are cut out, so their read data are free. Each harness has a
 fault case (the copy loading one cycle late, or a wider fault) that must fail, and each did. The
-sign-off's own proof of a mutant takes the strip alone with free inputs, where each of these
-mutants does differ, which is why it stayed undecided or found a difference.
+sign-off's own proof of a strip mutant takes the strip alone with free inputs, where these mutants
+do differ: in the default draw it found a difference for 4, 25, 91, 92, 94 and 99, and stopped at
+its frame limit for 9 and 23.
 
 ==========================================  ==============================  =========  ==================
 proofs                                      mutants (level, draw: number)   engine     fault case
@@ -94,13 +95,15 @@ Each harness writes the mutant again by hand beside the real register, from the 
 mutants.csv. The proofs do not read the sign-off's mutated RTL, so a harness that modelled a
 mutant wrongly would prove the wrong change. The proofs hold in functional mode only.
 
-The whole script runs on one core; its time in the release run is in the release record.
+The whole script runs on one core. In the release run of commit 654a153 all 54 proofs and fault
+cases ended as expected in 29 minutes (runs/release_1_2.rst).
 
 Survivors one by one
 --------------------
 
-Numbers are those of each draw's mutants/mutants.csv, and draw 1 is the default. Every survivor's
-run was repeated from its ``.cmd`` file and passed again.
+Numbers are those of each draw's mutants/mutants.csv, and draw 1 is the default. Every survivor
+was run again through all eight bench runs, with the mutated bench of its draw, and passed each
+(144 runs for the strip's 18 and 64 for the top's 8).
 
 =====  ====  ======  ========================================================  =============================
 level  draw  mutant  change (file and line)                                    outcome

@@ -50,4 +50,5 @@ flat 1.2                  both       GDS             +0.666      0          +0.0
 ECO round, sign-off RC    bin_slice  slack checks    +0.647      0          +0.062      -         -      -             late_changes.rst
 ECO round, sign-off RC    hawkfish   slack checks    +1.785      0          +0.042      -         -      -             late_changes.rst
 kit deck, top GDS 1.2     hawkfish   DRC             -           -          -           -         2,158  -             late_changes.rst
+release 1.2, --release    both       sign-off PASS   +0.647      0          +0.062      0         0      -             release_1_2.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

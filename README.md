@@ -20,15 +20,16 @@ scan flip-flop in each cluster, within 100 um of every logic cell) and end with 
 runs on every build and can run again on a released database with the sign-off's parasitics
 (runs/late_changes.rst). The bench gained runs against the mutants that survived it, and 21 of
 the 26 survivors of six draws are proved, from reset inside the real top, to change no output
-(runs/mutant_survivors.rst). Both levels ended in SIGNOFF PASS (bin_slice 29 checks, hawkfish
-30) with the project's checks (runs/late_changes.rst). No design fault was found, so this release
-has no functional ECO and `eco/` holds no patch.
+(runs/mutant_survivors.rst). Both levels ended in SIGNOFF PASS with the project's checks, and a
+clean `make signoff SIGNOFF_FLAGS=--release` of commit 654a153 passed (bin_slice 30 checks,
+hawkfish 31) in 49 minutes (runs/release_1_2.rst). No design fault was found, so this release has
+no functional ECO and `eco/` holds no patch.
 
 ## Releases
 
 | | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|
-| commit | dee11f1 | c0d220f (layout of a696474) | 4e81acd (sign-off record) |
+| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) |
 | what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants |
 | bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 |
 | hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 |
@@ -36,7 +37,7 @@ has no functional ECO and `eco/` holds no patch.
 | power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 |
 | placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares |
 | surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 |
-| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst |
+| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst |
 
 Setup is the slow corner's and hold the worse of both corners, each from the level's sign-off;
 flat timing is `make flat-timing`. The mutant counts are those of the sets over all modules and
