@@ -72,10 +72,13 @@ the routed netlists and were shifted through in simulation (``make scan-check``)
 chain    contents                     flip-flops      clock      ports on the south edge
 =======  ===========================  ==============  =========  ==========================
 0 to 7   two in each slice            1,429 each      clk_core   in west, out east
-8, 9     top, core domain, west       567 and 568     clk_core   in and out west
-10       top, channels and east       117             clk_core   in and out east
+8, 9     top, core domain, west       572 each        clk_core   in and out west
+10       top, channels and east       108             clk_core   in and out east
 11       top, AXI domain              811             clk_axi    in and out west
 =======  ===========================  ==============  =========  ==========================
+
+The spare flip-flops (46 in each slice and 53 at the top) are on no chain: they were placed after
+the chains were stitched, and their scan enable is tied low.
 
 Power
 -----
@@ -84,13 +87,15 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are the horizon
 straps, 5 um wide in pairs, which run over the whole die at a sixth of the slice pitch, and the
 chip grid must connect to them. The static IR drop limit is 3% per rail in all: 2.0% inside each
 slice and 1.0% in the top's grid. With ideal supplies at each level's pins the sign-off measured
-0.052% inside a slice and 0.047% in the top's grid (worst rail, release 1.1 layout), 0.10% in
+0.046% inside a slice and 0.053% in the top's grid (worst rail, release 1.2 layout), 0.10% in
 all, so the chip's grid above TopMetal2 may take up to 2.90% of the 3% per rail.
 
-The block draws 44.5 mW on the bench's workload at the typical corner (each slice 9.59 mW), by
-the sign-off's power check. At the specified operating point (192 of 200 line periods active,
-2,048 of 2,400 cycles busy) the power records estimate 58.4 mW, with the free clock's share held
-constant and the rest scaled by the busy fraction.
+The block draws 48.7 mW on the bench's workload at the typical corner (each slice 10.42 mW), by
+the sign-off's power check of release 1.2. At the specified operating point (192 of 200 line
+periods active, 2,048 of 2,400 cycles busy) the power records estimate 63.1 mW, with the free
+clock's share held constant and the rest scaled by the busy fraction. Most of the rise from
+release 1.1 (58.4 mW) is the clock of the spare flip-flops and its branches, which run in every
+cycle.
 
 Fill
 ----
@@ -99,6 +104,16 @@ The GDS carries no metal or Activ fill, only fill cells in the rows. The kit's d
 (global 35% on Metal1 to Metal5 and Activ, 25% on TopMetal1 and TopMetal2, and 25% in every
 800 um window) fail on it until the chip's fill covers the block (``make drc-extra``, release
 record). The kit's extra rules found no marker on it.
+
+Spare cells and late changes
+----------------------------
+
+Both levels carry clusters of spare cells (a NAND2, NOR2, inverter, buffer, MUX2, AND-OR and scan
+flip-flop with two tie cells, named ``spare_<region>_<n>_<kind>``) within 100 um of every logic
+cell, for fixes in metal alone. ``make spare-report`` lists them. A round of the ECO stage on a
+released database, timed with the sign-off's parasitics, is ``make eco-round-bin_slice
+ECO_PARASITICS=DIR`` (or ``eco-round-hawkfish``), where DIR holds the sign-off's ``slow_*``,
+``typ_*`` and ``fast_*.spef``.
 
 Port budgets
 ------------
