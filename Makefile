@@ -261,6 +261,22 @@ eco-round-%:
 	test -s $(BUILD)/$*/final.odb
 	$(MAKE) -W $(BUILD)/$*/7_route.odb $(BUILD)/$*/final.gds
 
+# FUNCTIONAL ECO 1
+# The patches in eco/ applied to a copy of the RTL, the bench and the model. The frozen sources stay as
+# they are, so that the released top still rebuilds from them.
+ECO1_SRC := $(BUILD)/eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO1_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO1_PATCHES)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -F0 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/applied
+
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice
 include tools/simulation.mk

@@ -220,6 +220,24 @@ tables, from its first beat, and ``LINE_PERIOD`` sets its schedule from its line
 ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy. A commit set after edge n0
 waits for the next accepted start of frame. A frame never mixes two settings.
 
+A core reset acts at the first ``clk_core`` edge after ``rst_core_n`` falls. Its effect on a commit
+depends only on that edge, never on the phase of ``clk_axi``:
+
+* At or before the copy edge n0 + 1, the reset stops the copy. The commit stays pending and is
+  taken at the next accepted start of frame.
+* At any later edge, the copy has been made and the handshake finishes as it would without the
+  reset. ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy, or stays low if it
+  has already fallen, also while the reset is held. The core's tables return to their reset values,
+  ``DEFAULTS`` is set and ``COMMIT_DONE`` is cleared, so software must commit again.
+
+Software therefore needs only STATUS after a core reset. While ``COMMIT_PENDING`` reads 1 the
+commit is either waiting for its start of frame or finishing, and table and COMMIT writes are
+refused in both cases. Once it reads 0, ``DEFAULTS`` reads 1 exactly when the core runs its reset
+tables, and software then writes COMMIT again, since the register file still holds its tables.
+We chose to let a commit that has been copied finish rather than stay pending, because
+``COMMIT_PENDING`` then never rises again after software has seen it fall, and table writes are
+refused for the same time with or without a reset.
+
 The tables of a frame are those copied at its own start of frame or earlier. After a core reset
 they are the reset values of the registers above, with ``STATUS.DEFAULTS`` set, whatever the
 register file holds, and software must commit again.
@@ -249,8 +267,9 @@ Core reset alone (``rst_core_n`` low):
   of a frame in progress are lost.
 * The input is ignored while the reset lasts and until the next accepted start of frame. A start
   of frame sampled at edge 1 or 2 after the release is ignored; from edge 3 on it is accepted.
-* The core's tables return to their reset values, ``STATUS.DEFAULTS`` is set, the other core status
-  bits clear, and a pending commit stays pending and is taken at the next accepted start of frame.
+* The core's tables return to their reset values, ``STATUS.DEFAULTS`` is set and the other core
+  status bits clear. A pending commit that has not been copied stays pending and is taken at the
+  next accepted start of frame, and one that has been copied finishes its handshake (see Commit).
 * The register file keeps its values. Reads of the core's status bits return their reset values
   from the first ``clk_core`` edge after ``rst_core_n`` falls.
 
@@ -281,6 +300,13 @@ start of frame at edge 1, 2 or 3 after a core    ignored at 1 and 2, accepted at
 reset                                            beats set DROPPED
 AXI request in the first cycle after AXI reset   handshake at clk_axi edge 4 after the release
 AXI reset at the edge of a copy                  the copy takes the values from before the reset
+core reset acting at or before the copy edge     no copy; the commit stays pending and is taken at the next
+                                                 accepted start of frame
+core reset acting after the copy edge            the handshake finishes as without the reset; reset tables,
+                                                 ``DEFAULTS`` set, software commits again
+core and AXI reset during a commit               the commit is cancelled or finished, and in both cases the
+                                                 core runs its reset tables with ``DEFAULTS`` set and the
+                                                 register file holds its reset values
 ===============================================  ===========================================================
 
 Test

@@ -1,0 +1,27 @@
+--- a/rtl/hf_config.sv
++++ b/rtl/hf_config.sv
+@@ -89,7 +89,6 @@
+       status_flags <= 3'd0;
+       status_defaults <= 1'b1;
+       status_busy <= 1'b0;
+-      commit_ack <= 1'b0;
+     end else begin
+       status_flags <= (status_flags & ~clear) | {dropped, raster_error, copy};
+       if (copy) begin
+@@ -100,10 +99,15 @@
+       end else if (frame_stop) begin
+         status_busy <= 1'b0;
+       end
+-      commit_ack <= copy || (commit_ack && commit_pending);
+     end
+   end
+ 
++  // A core reset leaves the acknowledge running, so that a commit copied before the reset
++  // always finishes its handshake, whatever the phase of clk_axi.
++  always_ff @(posedge clk) begin
++    commit_ack <= copy || (commit_ack && commit_pending);
++  end
++
+   // CONFIGURATION BUS
+   logic [4:0]  bus_word;
+   logic [15:0] bus_data;
