@@ -1,20 +1,21 @@
 # FLAT TIMING
 # Both levels timed as one netlist in a laypnr session, each strip placement with its own parasitics.
-FLAT_DIR := $(BUILD)/flat-timing
-ROUTED := $(BUILD)/bin_slice/final.def $(BUILD)/hawkfish/final.def
+FLAT_DIR := $(BUILD)/flat-timing$(CHECK_SUFFIX)
+ROUTED := $(BUILD)/bin_slice/final.def $(BUILD)/$(TOP_DIR)/final.def
 CORNER_SPEFS := $(foreach block,bin_slice hawkfish,$(foreach corner,slow fast,$(FLAT_DIR)/$(block)_$(corner).spef))
 
-$(FLAT_DIR)/%_slow.spef: $(BUILD)/%/final.def scripts/corner_spef.py
+# block, build folder, corner
+define corner_spef_rule
+$(FLAT_DIR)/$(1)_$(3).spef: $(BUILD)/$(2)/final.def scripts/corner_spef.py
 	mkdir -p $(FLAT_DIR)
-	python3 scripts/corner_spef.py $(BUILD)/$*/final.spef slow $@
-
-$(FLAT_DIR)/%_fast.spef: $(BUILD)/%/final.def scripts/corner_spef.py
-	mkdir -p $(FLAT_DIR)
-	python3 scripts/corner_spef.py $(BUILD)/$*/final.spef fast $@
+	python3 scripts/corner_spef.py $(BUILD)/$(2)/final.spef $(3) $$@
+endef
+$(foreach corner,slow fast,$(eval $(call corner_spef_rule,bin_slice,bin_slice,$(corner))))
+$(foreach corner,slow fast,$(eval $(call corner_spef_rule,hawkfish,$(TOP_DIR),$(corner))))
 
 # SPEF folder, fault script
 define flat_timing
-FLOW_THREADS=$(THREADS) FLAT_BUILD=$(BUILD) FLAT_SPEF_DIR=$(1) FLAT_FAULT=$(2) $(LAYPNR) -exit scripts/flat_timing.tcl
+FLOW_THREADS=$(THREADS) FLAT_BUILD=$(BUILD) FLAT_TOP_DIR=$(TOP_DIR) FLAT_SPEF_DIR=$(1) FLAT_FAULT=$(2) $(LAYPNR) -exit scripts/flat_timing.tcl
 endef
 
 .PHONY: flat-timing flat-timing-fault
@@ -37,7 +38,7 @@ flat-timing-fault: $(CORNER_SPEFS) scripts/flat_timing.tcl tests/cases/flat_timi
 
 # SCAN SHIFT
 # The chain lengths are traced in the routed netlists, from each scan output back to its scan input.
-SCAN_DIR := $(BUILD)/scan-check
+SCAN_DIR := $(BUILD)/scan-check$(CHECK_SUFFIX)
 
 # top netlist, log
 define scan_check
@@ -48,16 +49,16 @@ endef
 
 $(SCAN_DIR)/lengths.f: $(ROUTED) scripts/scan_chains.py
 	mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_chains.py hawkfish $(BUILD)/bin_slice/final.v $(BUILD)/hawkfish/final.v > $@
+	python3 scripts/scan_chains.py hawkfish $(BUILD)/bin_slice/final.v $(BUILD)/$(TOP_DIR)/final.v > $@
 
 .PHONY: scan-check scan-check-fault
 scan-check: $(SCAN_DIR)/lengths.f tb/hawkfish_scan_tb.sv
-	$(call scan_check,$(BUILD)/hawkfish/final.v,netlist)
+	$(call scan_check,$(BUILD)/$(TOP_DIR)/final.v,netlist)
 	grep -q 'SCAN CHECK PASS' $(SCAN_DIR)/netlist.log
 
 # A copy of the top netlist with chain 10 cut halfway must fail on that chain alone.
 scan-check-fault: $(SCAN_DIR)/lengths.f tb/hawkfish_scan_tb.sv
-	python3 scripts/scan_chains.py hawkfish $(BUILD)/bin_slice/final.v $(BUILD)/hawkfish/final.v \
+	python3 scripts/scan_chains.py hawkfish $(BUILD)/bin_slice/final.v $(BUILD)/$(TOP_DIR)/final.v \
 	  --break-chain 10 --out $(SCAN_DIR)/hawkfish_chain10_cut.v > /dev/null
 	! $(call scan_check,$(SCAN_DIR)/hawkfish_chain10_cut.v,fault)
 	grep -q 'SCAN CHECK FAIL' $(SCAN_DIR)/fault.log
@@ -66,9 +67,9 @@ scan-check-fault: $(SCAN_DIR)/lengths.f tb/hawkfish_scan_tb.sv
 
 # LATENCY
 # The workload run on the RTL and on the routed netlists, with the latency of each slice from both.
-LATENCY_DIR := $(BUILD)/latency
+LATENCY_DIR := $(BUILD)/latency$(CHECK_SUFFIX)
 LATENCY_CYCLES := 34
-BENCH_FILES := model/hf_model.sv tb/hawkfish_tb_pkg.sv tb/hawkfish_tb.sv
+BENCH_FILES = $(call design_files,$(TOP_DESIGN),["bench"]["files"])
 
 # design files, log
 define workload_run
@@ -81,7 +82,7 @@ endef
 latency-netlist: $(ROUTED) $(BENCH_FILES)
 	mkdir -p $(LATENCY_DIR)
 	$(call workload_run,$(RTL_FILES),rtl)
-	$(call workload_run,$(BUILD)/bin_slice/final.v $(BUILD)/hawkfish/final.v,netlist)
+	$(call workload_run,$(BUILD)/bin_slice/final.v $(BUILD)/$(TOP_DIR)/final.v,netlist)
 	for run in rtl netlist; do \
 	  sed -n "s/^slice \([0-3]\) latency_cycles \([0-9]*\)$$/$$run slice \1 \2/p" $(LATENCY_DIR)/$$run.log; \
 	done > $(LATENCY_DIR)/latency.txt

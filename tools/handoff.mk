@@ -1,14 +1,17 @@
 # HAND-OFF VIEWS CHECK
 # Each level's Liberty arcs against the timer on its routed database, corner by corner, and its
 # abstract against the routed DEF.
-HANDOFF_DIR := $(BUILD)/handoff-check
+HANDOFF_DIR := $(BUILD)/handoff-check$(CHECK_SUFFIX)
 HANDOFF_BLOCKS := bin_slice hawkfish
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS := 4
 HANDOFF_ARCS := $(foreach block,$(HANDOFF_BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(block)_$(corner).arcs))
 
+# Build folder of a block: the top's is TOP_DIR.
+block_dir = $(if $(filter hawkfish,$(1)),$(TOP_DIR),$(1))
+
 # Parasitics by block and corner, as the flow writes them.
-handoff_spef = $(BUILD)/$(1)/final_$(2).spef
+handoff_spef = $(BUILD)/$(call block_dir,$(1))/final_$(2).spef
 
 # The timing runs take seconds and are redone every time.
 .PHONY: $(HANDOFF_ARCS)
@@ -18,7 +21,7 @@ define handoff_timing
 $(HANDOFF_DIR)/$(1)_$(2).arcs: $(call handoff_spef,$(1),$(2)) scripts/check_handoff_views.tcl
 	mkdir -p $(HANDOFF_DIR)
 	FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_BUILD=$(BUILD) HANDOFF_BLOCK=$(1) HANDOFF_CORNER=$(2) \
-	  HANDOFF_SPEF=$(call handoff_spef,$(1),$(2)) HANDOFF_ARCS=$$@ $(LAYPNR) -exit scripts/check_handoff_views.tcl \
+	  HANDOFF_DB=$(BUILD)/$(call block_dir,$(1))/final.odb HANDOFF_SPEF=$(call handoff_spef,$(1),$(2)) HANDOFF_ARCS=$$@ $(LAYPNR) -exit scripts/check_handoff_views.tcl \
 	  > $(HANDOFF_DIR)/$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_DIR)/$(1)_$(2).log; exit 1)
 endef
 $(foreach block,$(HANDOFF_BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(block),$(corner)))))
@@ -27,9 +30,10 @@ $(foreach block,$(HANDOFF_BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 handoff-check: $(SLICE_VIEWS) $(HANDOFF_VIEWS) $(HANDOFF_ARCS) scripts/check_handoff_views.py
 	status=0; \
 	for block in $(HANDOFF_BLOCKS); do \
-	  python3 scripts/check_handoff_views.py abstract $$block $(BUILD)/$$block/views/$$block.lef $(BUILD)/$$block/final.def || status=1; \
+	  dir=$$(test $$block = hawkfish && echo $(TOP_DIR) || echo $$block); \
+	  python3 scripts/check_handoff_views.py abstract $$block $(BUILD)/$$dir/views/$$block.lef $(BUILD)/$$dir/final.def || status=1; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    python3 scripts/check_handoff_views.py timing $$block $$corner $(BUILD)/$$block/views/$${block}_$$corner.lib \
+	    python3 scripts/check_handoff_views.py timing $$block $$corner $(BUILD)/$$dir/views/$${block}_$$corner.lib \
 	      $(HANDOFF_DIR)/$${block}_$$corner.arcs || status=1; \
 	  done; \
 	done > $(HANDOFF_DIR)/handoff_check.log 2>&1; \

@@ -27,13 +27,13 @@ $(BUILD)/synth-%/files.f: designs/%.json
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-# block, extra Liberty files, black boxes
+# design, extra Liberty files, black boxes, top module and constraints (default: the design's name)
 define synthesis_rules
 $(BUILD)/synth-$(1)/netlist.v: $(BUILD)/synth-$(1)/files.f $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null) \
-                               constraints/$(1)_func.sdc constraints/$(1)_ports.sdc constraints/derates.sdc tools/synth.tcl $(2)
+                               constraints/$(or $(5),$(1))_func.sdc constraints/$(or $(5),$(1))_ports.sdc constraints/derates.sdc tools/synth.tcl $(2)
 	rm -rf $(BUILD)/synth-$(1)/stages
 	SYNTH_LIBS="$(SLOW_LIBS) $(2)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF) $(SRAM_LEFS) $(3)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(GATESYN) tools/synth.tcl $(1) $(BUILD)/synth-$(1)/files.f constraints/$(1)_func.sdc $(BUILD)/synth-$(1) $(THREADS) "$(4)" \
+	$(GATESYN) tools/synth.tcl $(or $(5),$(1)) $(BUILD)/synth-$(1)/files.f constraints/$(or $(5),$(1))_func.sdc $(BUILD)/synth-$(1) $(THREADS) "$(4)" \
 	  > $(BUILD)/synth-$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/synth-$(1)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth-$(1)/synth.log
 endef
