@@ -4,6 +4,13 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# The top whose project checks run: its design description, its build folder and the suffix of the
+# checks' folders. The ECO'd top runs them with TOP_DESIGN=hawkfish_eco1 TOP_DIR=hawkfish_eco1
+# CHECK_SUFFIX=-eco1.
+TOP_DESIGN ?= hawkfish
+TOP_DIR ?= hawkfish
+CHECK_SUFFIX ?=
+
 .PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault check-floorplan-spare-fault check-floorplan-top check-floorplan-top-fault ci-flow clean-layout
 all: hawkfish
 
@@ -68,31 +75,35 @@ $(eval $(call view_rule,hawkfish,views,slow))
 $(eval $(call view_rule,hawkfish,views,typ))
 $(eval $(call view_rule,hawkfish,views,fast))
 $(BUILD)/hawkfish/views/hawkfish.lef: $(BUILD)/hawkfish/views/hawkfish_slow.lib
-HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/hawkfish/views/hawkfish_$(corner).lib) $(BUILD)/hawkfish/views/hawkfish.lef
+HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/$(TOP_DIR)/views/hawkfish_$(corner).lib) $(BUILD)/$(TOP_DIR)/views/hawkfish.lef
 $(foreach block,bin_slice hawkfish,$(foreach mode,func shift,$(eval $(call constraints_rule,$(block),$(mode)))))
 
 # Each level's set in a folder of its own, with the checksums and the commit that built it. The strip
 # goes as a hardened partition with its port budgets.
 HANDOFF_DIR_OUT := $(BUILD)/handoff
 define handoff_set
-$(HANDOFF_DIR_OUT)/$(1)/MANIFEST: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-                                 $(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+$(HANDOFF_DIR_OUT)/$(2)/MANIFEST: $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/views/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(2)/views/$(1)_$(corner).lib) \
+                                 $(foreach mode,func shift,$(BUILD)/$(2)/views/$(1)_$(mode).sdc)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
-	cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
-	cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_*.lib $(BUILD)/$(1)/views/$(1)_func.sdc $(BUILD)/$(1)/views/$(1)_shift.sdc $$(@D)/
-	for corner in slow typ fast; do cp $(BUILD)/$(1)/final_$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef; done
+	cp $(BUILD)/$(2)/final.gds $$(@D)/$(1).gds
+	cp $(BUILD)/$(2)/final.v $$(@D)/$(1).v
+	cp $(BUILD)/$(2)/views/$(1).lef $(BUILD)/$(2)/views/$(1)_*.lib $(BUILD)/$(2)/views/$(1)_func.sdc $(BUILD)/$(2)/views/$(1)_shift.sdc $$(@D)/
+	for corner in slow typ fast; do cp $(BUILD)/$(2)/final_$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef; done
 	cp constraints/$(1)_ports.sdc $$(@D)/$(1)_budgets.sdc
 	(echo "commit $$$$(git rev-parse HEAD)$$$$(git diff --quiet HEAD -- . ':!runs' || echo ' with uncommitted changes')"; \
 	  cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST)) > $$@.tmp
 	mv $$@.tmp $$@
 endef
-$(eval $(call handoff_set,bin_slice))
-$(eval $(call handoff_set,hawkfish))
+$(eval $(call handoff_set,bin_slice,bin_slice))
+$(eval $(call handoff_set,hawkfish,hawkfish))
+$(eval $(call handoff_set,hawkfish,hawkfish_eco1))
 
-.PHONY: handoff
-handoff: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish/MANIFEST
+# The strip and the ECO'd top are the set for integration; handoff-frozen gives release 1.2's top.
+.PHONY: handoff handoff-frozen
+handoff: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish_eco1/MANIFEST
+	cat $^
+handoff-frozen: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish/MANIFEST
 	cat $^
 
 # KIT'S EXTRA DRC RULES
@@ -276,6 +287,58 @@ $(ECO1_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO1_PATCHES)
 
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/applied
+$(shell python3 -c 'import json; d = json.load(open("designs/hawkfish_eco1.json")); print(" ".join(d["files"] + d["bench"]["files"]))'): $(ECO1_SRC)/applied ;
+
+# The patched top, synthesized as the frozen one was.
+$(eval $(call synthesis_rules,hawkfish_eco1,$(BUILD)/bin_slice/views/bin_slice_slow.lib,$(BUILD)/bin_slice/views/bin_slice.lef,bin_slice,hawkfish))
+
+# ECO 1 ON THE ROUTED TOP
+# The frozen top as make rebuilds it must be release 1.2's, or the edits would land on other cells.
+ECO1_DIR := $(BUILD)/hawkfish_eco1
+
+# The start is timed on its extracted wires, which the rewired pins then leave until the end is
+# extracted again: timing estimates those nets meanwhile.
+LAYPNR_ALLOW_eco1 := --allow STA-3192
+
+$(ECO1_DIR)/start.ok: $(BUILD)/hawkfish/final.def eco/release_1_2.sha256
+	mkdir -p $(ECO1_DIR)
+	sha256sum -c eco/release_1_2.sha256
+	touch $@
+
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/start.ok $(BUILD)/synth-hawkfish_eco1/netlist.v flow/hawkfish_eco1/eco1.tcl flow/hawkfish_eco1/setup.tcl \
+                      flow/hawkfish/setup.tcl $(FLOW_COMMON) constraints/hawkfish_func.sdc constraints/hawkfish_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
+	mkdir -p $(ECO1_DIR)/logs
+	FLOW_THREADS=$(THREADS) FLOW_SCRIPT=flow/hawkfish_eco1/eco1.tcl FLOW_CHECKS="$(STAGE_CHECKS_route)" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) $(LAYPNR_ALLOW_route) $(LAYPNR_ALLOW_eco1) -exit tools/layout_stage.tcl > $(ECO1_DIR)/logs/eco1.log 2>&1 \
+	  || (tail -30 $(ECO1_DIR)/logs/eco1.log; exit 1)
+$(ECO1_DIR)/final.def: $(ECO1_DIR)/final.odb
+	test -s $@
+$(eval $(call stream_rule,hawkfish_eco1,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bin_slice.lef,$(BUILD)/bin_slice/final.gds $(SRAM_GDS)))
+
+.PHONY: hawkfish_eco1
+hawkfish_eco1: $(ECO1_DIR)/final.gds
+
+# Hand-off views of the ECO'd top, one corner a session, and its constraints as timed.
+define eco1_view_rule
+$(ECO1_DIR)/views/hawkfish_$(1).lib: $(ECO1_DIR)/final.def flow/hawkfish_eco1/views.tcl flow/hawkfish_eco1/setup.tcl flow/hawkfish/setup.tcl \
+                                     $(FLOW_COMMON) constraints/hawkfish_views.sdc tools/layout_stage.tcl
+	mkdir -p $(ECO1_DIR)/views $(ECO1_DIR)/logs
+	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(1) FLOW_SCRIPT=flow/hawkfish_eco1/views.tcl FLOW_CHECKS="" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) -exit tools/layout_stage.tcl > $(ECO1_DIR)/logs/views_$(1).log 2>&1 \
+	  || (tail -30 $(ECO1_DIR)/logs/views_$(1).log; exit 1)
+endef
+$(foreach corner,slow typ fast,$(eval $(call eco1_view_rule,$(corner))))
+$(ECO1_DIR)/views/hawkfish.lef: $(ECO1_DIR)/views/hawkfish_slow.lib
+
+define eco1_constraints_rule
+$(ECO1_DIR)/views/hawkfish_$(1).sdc: $(ECO1_DIR)/final.def flow/common/constraints.tcl flow/hawkfish_eco1/setup.tcl flow/hawkfish/setup.tcl $(FLOW_COMMON) \
+                                     constraints/hawkfish_$(1).sdc constraints/hawkfish_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
+	mkdir -p $(ECO1_DIR)/views $(ECO1_DIR)/logs
+	FLOW_THREADS=$(THREADS) FLOW_BLOCK=hawkfish FLOW_SETUP=hawkfish_eco1 FLOW_MODE=$(1) FLOW_CORNER=slow FLOW_SCRIPT=flow/common/constraints.tcl FLOW_CHECKS="" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) -exit tools/layout_stage.tcl > $(ECO1_DIR)/logs/constraints_$(1).log 2>&1 \
+	  || (tail -30 $(ECO1_DIR)/logs/constraints_$(1).log; exit 1)
+endef
+$(foreach mode,func shift,$(eval $(call eco1_constraints_rule,$(mode))))
 
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice

@@ -554,6 +554,42 @@ The stage writes the number of cells added, removed, resized and moved and of ne
 the slack at both corners before and after, to its log, and lists each change in
 ``reports/8_eco.changes``.
 
+Functional ECO 1
+----------------
+
+The first functional change after release 1.2 is made on the released top as a metal-only ECO. The
+rule for a core reset inside the commit handshake (interface specification, Commit) takes the
+reset term out of the commit acknowledge's next state. The frozen RTL, bench and scripts stay as
+they are, and make rebuilds the frozen top from them. The change itself is kept apart:
+
+* ``eco/rtl.patch`` and ``eco/bench.patch`` are applied by ``make eco1-sources`` to a copy of the
+  RTL, bench and model in ``build/eco1/src``, which ``designs/hawkfish_eco1.json`` names.
+* The patched copy is synthesized as the frozen top was, and the equivalence checker compares the
+  result with the frozen RTL to find the registers whose next state changed.
+* ``flow/hawkfish_eco1/eco1.tcl`` starts from the frozen top's final database, after make has
+  checked that its DEF is release 1.2's, rewires spare cells, routes the touched nets and writes
+  ``build/hawkfish_eco1``. Fillers stay where they are, so a diode or a new cell would need a
+  placement change, and an antenna violation stops the stage.
+* ``signoff/hawkfish_eco1.toml`` signs off the result against the same locked limits, with a
+  ``[frozen]`` table that keeps ports, pin shapes, the outline and every cell in place
+  (``base_layers``).
+
+The ECO's own goals are these, all held in the configuration's goals except the flat figures, which
+the flat timing run reports:
+
+=====================================  ==========================  ===============================
+figure                                 goal                        reason
+=====================================  ==========================  ===============================
+cells added, removed, resized, moved   0                           a metal-only change
+nets rerouted                          10 at most                  five nets carry the edits; a few
+                                                                   neighbours may be moved by the
+                                                                   router
+top setup slack, slow and fast         at least 1.784 and 3.666 ns release 1.2's sign-off figures
+top hold slack, slow and fast          at least 0.132 and 0.027 ns release 1.2's sign-off figures
+flat setup slack, slow                 at least 0.666 ns           release 1.2's flat timing
+flat hold slack, slow and fast         at least 0.014 and 0.030 ns release 1.2's flat timing
+=====================================  ==========================  ===============================
+
 Budgets
 -------
 

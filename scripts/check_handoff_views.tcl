@@ -17,7 +17,7 @@ if {$block eq "hawkfish"} {
     dict lappend macro_libs $corner $build_dir/bin_slice/views/bin_slice_$corner.lib
 }
 read_timing_views $corners $macro_libs
-read_db $build_dir/$block/final.odb
+read_db $::env(HANDOFF_DB)
 read_sdc constraints/${block}_views.sdc
 set_wire_values
 set_propagated_clock [all_clocks]

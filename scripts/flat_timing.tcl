@@ -17,7 +17,7 @@ proc ns {seconds} {
 lassign [sram_views {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}] macro_lefs macro_libs
 read_timing_views $corners $macro_libs
 read_verilog $build_dir/bin_slice/final.v
-read_verilog $build_dir/hawkfish/final.v
+read_verilog $build_dir/$::env(FLAT_TOP_DIR)/final.v
 if {![link_design -hier -no_black_boxes hawkfish]} {
     error "flat timing: a cell of the netlists is in no Liberty file"
 }

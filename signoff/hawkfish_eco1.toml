@@ -126,3 +126,47 @@ reason = "every register is 32 bits wide, so the byte address bits below the wor
 [[goal]]
 figure = "power_mw"
 max = 59.0
+
+# FUNCTIONAL ECO
+# Metal-only: every cell of the released top stays where it is, with ports, pin shapes and outline.
+[frozen]
+start = "build/hawkfish/final.def"
+keep = ["ports", "pins", "outline", "base_layers"]
+reason = "the commit acknowledge change is made by rewiring a spare inverter on the released top"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10
+
+# Slack at both corners held at release 1.2's sign-off figures.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 1.784
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min = 3.666
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.132
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.027

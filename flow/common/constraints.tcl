@@ -1,4 +1,5 @@
-source flow/$::env(FLOW_BLOCK)/setup.tcl
+# The ECO'd top takes its own setup, which points at its own build folder.
+source flow/[expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : $::env(FLOW_BLOCK)}]/setup.tcl
 
 set sdc_file constraints/$::env(FLOW_BLOCK)_$::env(FLOW_MODE).sdc
 set ::clock_tree_built 1
