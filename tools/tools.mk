@@ -121,3 +121,37 @@ $(BUILD)/equivalence-$(1)/verdict.txt: $(2) $(BUILD)/synth-$(1)/netlist.v tools/
 	cd $$$$(realpath $(BUILD)/equivalence-$(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$$$?; tail -5 eqcheck.log; echo "eqcheck exit $$$$status" > verdict.txt; exit $$$$status
 endef
+
+# REGISTERS CHANGED BY ECO 1
+# The patched top's netlist against the frozen RTL. The checker must find them different (exit 1)
+# and trace the difference to one point, the commit acknowledge's next state.
+ECO1_CHANGED ?= $(BUILD)/eco1/changed
+ECO1_SYNTH ?= $(BUILD)/synth-hawkfish_eco1
+TOP_BOX_LIBS := $(BUILD)/bin_slice/views/bin_slice_slow.lib
+
+$(ECO1_CHANGED)/verdict.txt: $(ECO1_SYNTH)/netlist.v $(BUILD)/synth-hawkfish/files.f $(TOP_BOX_LIBS) tools/equivalence_job.sh
+	rm -rf $(ECO1_CHANGED)
+	mkdir -p $(ECO1_CHANGED)/in
+	$(GATESYN) ref --top hawkfish $(foreach lib,$(SLOW_LIBS) $(TOP_BOX_LIBS),--lib $(lib)) --blackbox bin_slice --remove-port scan_out \
+	  --threads $(THREADS) -o $(ECO1_CHANGED)/in/reference.v $$(cat $(BUILD)/synth-hawkfish/files.f) > $(ECO1_CHANGED)/reference.log 2>&1 \
+	  || (tail -20 $(ECO1_CHANGED)/reference.log; exit 1)
+	cp -r $(ECO1_SYNTH)/stages $(ECO1_CHANGED)/in/stages
+	python3 tools/remove_ports.py scan_out < $(ECO1_SYNTH)/netlist.v > $(ECO1_CHANGED)/in/netlist.v
+	sh tools/equivalence_job.sh hawkfish "$(TYPICAL_LIBS) $(abspath $(BUILD)/bin_slice/views/bin_slice_typ.lib)" "clk_core clk_axi" \
+	  $(THREADS) $(EQUIVALENCE_WALL_S) > $(ECO1_CHANGED)/job.yaml
+	cd $$(realpath $(ECO1_CHANGED)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; echo "eqcheck exit $$status" > status.txt; test $$status -eq 1
+	grep -E 'Verdict|diagnosis' $(ECO1_CHANGED)/eqcheck.log | sed 's/^.*\[eqcheck\] //' > $(ECO1_CHANGED)/changed.txt
+	cat $(ECO1_CHANGED)/changed.txt
+	grep -q '^diagnosis: points that differ, with registers paired by name or behaviour (1):' $(ECO1_CHANGED)/changed.txt
+	grep -q '^diagnosis: suspect: u_config.commit_ack' $(ECO1_CHANGED)/changed.txt
+	mv $(ECO1_CHANGED)/status.txt $@
+
+.PHONY: eco1-changed-registers eco1-changed-registers-fault
+eco1-changed-registers: $(ECO1_CHANGED)/verdict.txt
+
+# The frozen netlist in place of the patched one must fail: nothing differs.
+eco1-changed-registers-fault: $(BUILD)/synth-hawkfish/netlist.v
+	! $(MAKE) --no-print-directory ECO1_CHANGED=$(BUILD)/eco1/changed-fault ECO1_SYNTH=$(BUILD)/synth-hawkfish \
+	  $(BUILD)/eco1/changed-fault/verdict.txt > $(BUILD)/eco1/changed-fault.log 2>&1
+	grep 'eqcheck exit 0' $(BUILD)/eco1/changed-fault/status.txt
