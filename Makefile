@@ -10,8 +10,9 @@ include tools/tools.mk
 TOP_DESIGN ?= hawkfish
 TOP_DIR ?= hawkfish
 CHECK_SUFFIX ?=
+ECO1_DIR := $(BUILD)/hawkfish_eco1
 
-.PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault check-floorplan-spare-fault check-floorplan-top check-floorplan-top-fault ci-flow clean-layout
+.PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault check-floorplan-spare-fault check-floorplan-top check-floorplan-top-fault check-floorplan-final ci-flow clean-layout
 all: hawkfish
 
 # SIMULATION
@@ -167,6 +168,10 @@ check-floorplan-top: $(BUILD)/hawkfish/1_floorplan.odb $(BUILD)/hawkfish/4_globa
 	$(call run_check,hawkfish,$(BUILD)/hawkfish/1_floorplan.odb,,$(call partition_area,1.0),floorplan)
 	$(call run_check,hawkfish,$(BUILD)/hawkfish/4_global.odb,,,placed)
 
+# The routed top that TOP_DIR names, with its spares: an ECO's spares in use are listed.
+check-floorplan-final: $(BUILD)/$(TOP_DIR)/final.odb
+	CHECK_SPARES=1 $(call run_check,hawkfish,$(BUILD)/$(TOP_DIR)/final.odb,,,placed)
+
 # The check must fail on a widened channel and on a partition area taken at half.
 check-floorplan-top-fault: $(BUILD)/hawkfish/1_floorplan.odb
 	mkdir -p $(BUILD)/checks
@@ -197,11 +202,24 @@ ci-early: $(BUILD)/bin_slice/4_global.odb $(BUILD)/synth-hawkfish/netlist.v $(SL
 # Every level from its sources to GDS, the sign-off of each, then the project's own checks.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-signoff: bin_slice views hawkfish
+signoff: bin_slice views hawkfish hawkfish_eco1 eco1-views
 	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/hawkfish_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault \
 	  cell-budget cell-budget-fault spare-report spare-report-fault scan-offchain-fault survivor-proofs records
+	$(MAKE) eco1-checks
+
+# The project's checks on the ECO'd top, which is the one handed off.
+ECO1_CHECKS := TOP_DESIGN=hawkfish_eco1 TOP_DIR=hawkfish_eco1 CHECK_SUFFIX=-eco1
+.PHONY: eco1-views eco1-checks
+eco1-views: $(foreach corner,slow typ fast,$(ECO1_DIR)/views/hawkfish_$(corner).lib) $(ECO1_DIR)/views/hawkfish.lef \
+            $(foreach mode,func shift,$(ECO1_DIR)/views/hawkfish_$(mode).sdc)
+eco1-checks: eco1-changed-registers-fault
+	$(MAKE) $(ECO1_CHECKS) reset-check reset-check-netlist reset-check-routed flat-timing scan-check latency-netlist \
+	  handoff-check check-floorplan-final eco1-records
+	python3 scripts/cell_budget.py $(BUILD)/signoff/bin_slice $(BUILD)/signoff/hawkfish_eco1 $(CELL_BUDGET)
+
 
 # CELL BUDGET AND RECORDS
 # Placed and delay cells of the whole design against the targets of release 1.1, from both levels'
@@ -250,6 +268,12 @@ spare-report-fault: $(BUILD)/bin_slice/final.def scripts/spare_report.py tests/c
 	grep -q 'region lanes holds no mux2' $(BUILD)/checks/spare_fault.log
 	grep -q 'spare_write_0_nand2/B is floating' $(BUILD)/checks/spare_fault.log
 
+.PHONY: eco1-records
+eco1-records:
+	mkdir -p $(RECORDS_DIR)
+	python3 scripts/power_record.py $(BUILD)/signoff/hawkfish_eco1 > $(RECORDS_DIR)/power_hawkfish_eco1.rst
+	python3 scripts/cell_accounting.py $(BUILD)/signoff/hawkfish_eco1 > $(RECORDS_DIR)/cells_hawkfish_eco1.rst
+
 records:
 	mkdir -p $(RECORDS_DIR)
 	for block in bin_slice hawkfish; do \
@@ -294,7 +318,6 @@ $(eval $(call synthesis_rules,hawkfish_eco1,$(BUILD)/bin_slice/views/bin_slice_s
 
 # ECO 1 ON THE ROUTED TOP
 # The frozen top as make rebuilds it must be release 1.2's, or the edits would land on other cells.
-ECO1_DIR := $(BUILD)/hawkfish_eco1
 
 # The start is timed on its extracted wires, which the rewired pins then leave until the end is
 # extracted again: timing estimates those nets meanwhile.
@@ -305,7 +328,7 @@ $(ECO1_DIR)/start.ok: $(BUILD)/hawkfish/final.def eco/release_1_2.sha256
 	sha256sum -c eco/release_1_2.sha256
 	touch $@
 
-$(ECO1_DIR)/final.odb: $(ECO1_DIR)/start.ok $(BUILD)/synth-hawkfish_eco1/netlist.v flow/hawkfish_eco1/eco1.tcl flow/hawkfish_eco1/setup.tcl \
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/start.ok $(ECO1_CHANGED)/verdict.txt $(BUILD)/synth-hawkfish_eco1/netlist.v flow/hawkfish_eco1/eco1.tcl flow/hawkfish_eco1/setup.tcl \
                       flow/hawkfish/setup.tcl $(FLOW_COMMON) constraints/hawkfish_func.sdc constraints/hawkfish_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
 	mkdir -p $(ECO1_DIR)/logs
 	FLOW_THREADS=$(THREADS) FLOW_SCRIPT=flow/hawkfish_eco1/eco1.tcl FLOW_CHECKS="$(STAGE_CHECKS_route)" \

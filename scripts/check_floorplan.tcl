@@ -156,7 +156,7 @@ foreach {name insts} $macros {
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]]} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
@@ -383,6 +383,17 @@ if {[dict size $spares]} {
 } else {
     puts "spares: none"
 }
+# A spare that an ECO has taken into use drives a net, and the spare rules no longer hold for it.
+proc spare_in_use {inst} {
+    set ::in_use_nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend ::in_use_nets [[$iterm getNet] getName]
+        }
+    }
+    return [llength $::in_use_nets]
+}
+
 if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
     if {[dict size $spares] != [dict get $target spare_clusters]} {
         fault "[dict size $spares] spare clusters are placed, not [dict get $target spare_clusters]"
@@ -396,6 +407,10 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
             }
         }
         dict for {kind inst} $cells {
+            if {![string match tie* $kind] && [spare_in_use $inst]} {
+                puts "spare in use: [$inst getName] drives [join $in_use_nets {, }]"
+                continue
+            }
             if {$kind eq "flop" && [$inst isDoNotTouch]} {
                 fault "[$inst getName] is dont_touch, which stops the clock tree"
             } elseif {$kind ne "flop" && ![$inst isDoNotTouch]} {

@@ -16,14 +16,17 @@ set start [layout_snapshot]
 # EDITS
 # The commit acknowledge loses the reset term of its next state. The NOR that joins the handshake
 # term (an OR-AND-invert of acknowledge, copy and pending) with the reset is replaced by the spare
-# inverter nearest the register, and the NOR stays in place with both inputs tied low. Each line is
-# an instance, a pin and the net that it is moved to, or {} to leave the pin open.
+# NAND2 nearest the register, with both inputs on the handshake term so that it inverts it. That
+# frees two pins of the cluster's low tie net, which take the NOR's inputs, so every tie net keeps
+# eight pins at most, the cells' fanout limit. Each line is an instance, a pin and the net that it
+# is moved to, or {} to leave the pin open.
 set edits {
     {u_config._0918_ Y {}}
+    {spare_input_6_nand2 A u_config._0460_}
+    {spare_input_6_nand2 B u_config._0460_}
+    {spare_input_6_nand2 Y u_config._0461_}
     {u_config._0918_ A spare_input_6_low}
     {u_config._0918_ B spare_input_6_low}
-    {spare_input_6_inv A u_config._0460_}
-    {spare_input_6_inv Y u_config._0461_}
 }
 
 # The database must be the one that the edits were written for.
@@ -31,7 +34,7 @@ set expected {
     {u_config.commit_ack$_SDFF_PP0_} sg13g2_sdfrbpq_2 {D u_config._0461_ Q _1224_}
     u_config._0918_ sg13g2_nor2_1 {A u_config._0460_ B net4322 Y u_config._0461_}
     u_config._0917_ sg13g2_o21ai_1 {A1 _1224_ B1 _1225_ Y u_config._0460_}
-    spare_input_6_inv sg13g2_inv_2 {A spare_input_6_high}
+    spare_input_6_nand2 sg13g2_nand2_1 {A spare_input_6_low B spare_input_6_low}
 }
 foreach {name master pins} $expected {
     set inst [$block findInst $name]
@@ -45,17 +48,17 @@ foreach {name master pins} $expected {
         }
     }
 }
-if {[[[$block findInst spare_input_6_inv] findITerm Y] getNet] ne "NULL"} {
-    error "eco1: spare_input_6_inv is already in use"
+if {[[[$block findInst spare_input_6_nand2] findITerm Y] getNet] ne "NULL"} {
+    error "eco1: spare_input_6_nand2 is already in use"
 }
 
 # The spare cells and their tie nets are dont_touch, so that repair leaves them alone. The tie net
 # takes its flag back after the edits, and the spare that is taken into use loses it.
-set spare_nets {spare_input_6_low spare_input_6_high}
+set spare_nets {spare_input_6_low}
 foreach name $spare_nets {
     [$block findNet $name] setDoNotTouch 0
 }
-[$block findInst spare_input_6_inv] setDoNotTouch 0
+[$block findInst spare_input_6_nand2] setDoNotTouch 0
 
 global_route -start_incremental
 set touched {}
