@@ -128,7 +128,12 @@ runs/%_layout.png: $(BUILD)/%/final.gds scripts/layout_picture.py
 runs/%_spares.png: $(BUILD)/%/final.gds $(BUILD)/%/final.def scripts/spare_picture.py
 	klayout -zz -r scripts/spare_picture.py -rd gds=$< -rd spares_def=$(BUILD)/$*/final.def \
 	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200 -rd show="1 189"
-pictures: runs/bin_slice_layout.png runs/hawkfish_layout.png runs/bin_slice_spares.png runs/hawkfish_spares.png
+# The cells that ECO 1 changed or used, outlined in red, in a window round them.
+ECO1_CELLS := u_config.commit_ack$$_SDFF_PP0_ u_config._0918_ u_config._0917_ spare_input_6_nand2 spare_input_6_tielo
+runs/hawkfish_eco1_change.png: $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.def scripts/eco_picture.py
+	klayout -zz -r scripts/eco_picture.py -rd gds=$< -rd def=$(ECO1_DIR)/final.def -rd 'cells=$(ECO1_CELLS)' \
+	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=480 -rd margin=8 -rd hide="126 134 1 5"
+pictures: runs/hawkfish_eco1_change.png runs/bin_slice_layout.png runs/hawkfish_layout.png runs/bin_slice_spares.png runs/hawkfish_spares.png
 
 # EQUIVALENCE
 $(eval $(call equivalence_rules,bin_slice,$(BUILD)/bin_slice/4_global.v,clk))
