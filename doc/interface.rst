@@ -220,15 +220,19 @@ tables, from its first beat, and ``LINE_PERIOD`` sets its schedule from its line
 ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy. A commit set after edge n0
 waits for the next accepted start of frame. A frame never mixes two settings.
 
-A core reset acts at the first ``clk_core`` edge after ``rst_core_n`` falls. Its effect on a commit
-depends only on that edge, never on the phase of ``clk_axi``:
+A core reset acts at the first ``clk_core`` edge after ``rst_core_n`` falls. Whether the copy is
+made, when ``COMMIT_PENDING`` falls and which tables the core runs depend only on that edge, never on
+the phase of ``clk_axi``:
 
 * At or before the copy edge n0 + 1, the reset stops the copy. The commit stays pending and is
   taken at the next accepted start of frame.
 * At any later edge, the copy has been made and the handshake finishes as it would without the
   reset. ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy, or stays low if it
-  has already fallen, also while the reset is held. The core's tables return to their reset values,
-  ``DEFAULTS`` is set and ``COMMIT_DONE`` is cleared, so software must commit again.
+  has already fallen, also while the reset is held. The core runs its reset tables (below).
+
+A reset that acts at n0 + 2 clears ``COMMIT_DONE`` one core cycle after the copy set it. A STATUS
+read, and ``irq`` where ``IRQ_ENABLE[0]`` is set, see the bit only if n0 + 2 is a ``clk_axi`` edge,
+and ``irq`` is then high for one ``clk_axi`` cycle.
 
 Software therefore needs only STATUS after a core reset. While ``COMMIT_PENDING`` reads 1 the
 commit is either waiting for its start of frame or finishing, and table and COMMIT writes are
@@ -268,9 +272,9 @@ Core reset alone (``rst_core_n`` low):
 * The input is ignored while the reset lasts and until the next accepted start of frame. A start
   of frame sampled at edge 1 or 2 after the release is ignored; from edge 3 on it is accepted.
 * The core's tables return to their reset values, ``STATUS.DEFAULTS`` is set and the other core
-  status bits clear. A pending commit that has not been copied stays pending and is taken at the
-  next accepted start of frame, and one that has been copied finishes its handshake (see Commit).
-* The register file keeps its values. Reads of the core's status bits return their reset values
+  status bits clear. A commit that meets the reset is taken or finished as Commit states.
+* The register file keeps its values, except that ``COMMIT_PENDING`` falls when a copied commit
+  finishes its handshake. Reads of the core's status bits return their reset values
   from the first ``clk_core`` edge after ``rst_core_n`` falls.
 
 AXI reset alone (``rst_axi_n`` low):
@@ -300,10 +304,8 @@ start of frame at edge 1, 2 or 3 after a core    ignored at 1 and 2, accepted at
 reset                                            beats set DROPPED
 AXI request in the first cycle after AXI reset   handshake at clk_axi edge 4 after the release
 AXI reset at the edge of a copy                  the copy takes the values from before the reset
-core reset acting at or before the copy edge     no copy; the commit stays pending and is taken at the next
-                                                 accepted start of frame
-core reset acting after the copy edge            the handshake finishes as without the reset; reset tables,
-                                                 ``DEFAULTS`` set, software commits again
+core reset acting at or before the copy edge     no copy, the commit stays pending (see Commit)
+core reset acting after the copy edge            the handshake finishes, reset tables (see Commit)
 core and AXI reset during a commit               the commit is cancelled or finished, and in both cases the
                                                  core runs its reset tables with ``DEFAULTS`` set and the
                                                  register file holds its reset values

@@ -286,7 +286,10 @@ shift      both ports       40 ns     scan shift at 25 MHz, each domain on chain
   domain; ``test_mode`` bypasses the synchronizers.
 * Registers that the other clock domain reads take their domain's synchronized reset
   synchronously, so that a reset of one domain alone changes them only at a clock edge, which
-  normal setup and hold checks cover. Ready and valid outputs are cleared at once.
+  normal setup and hold checks cover. Ready and valid outputs are cleared at once. From ECO 1 on,
+  the commit acknowledge is the exception: it has no reset, so that a copied commit finishes its
+  handshake through a core reset, and the AXI reset clears it one core edge after ``commit_pending``
+  falls.
 * Both clock trees at the top, and the branch to the east column, are built to one insertion
   delay that matches the slices' internal clock latency, at both corners.
 * Modes: ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1). Full

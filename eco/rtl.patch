@@ -1,3 +1,15 @@
+--- a/rtl/hawkfish.sv
++++ b/rtl/hawkfish.sv
+@@ -47,7 +47,8 @@
+ );
+ 
+   // RESETS
+-  // Registers that the other clock domain reads take these resets synchronously.
++  // Registers that the other clock domain reads take these resets synchronously. The commit
++  // acknowledge takes none, and the AXI reset clears it through commit_pending.
+   /* verilator lint_off SYNCASYNCNET */
+   logic core_rst_n;
+   logic axi_rst_n;
 --- a/rtl/hf_config.sv
 +++ b/rtl/hf_config.sv
 @@ -89,7 +89,6 @@
