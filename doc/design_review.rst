@@ -5,7 +5,9 @@ The plan was reviewed before design work against the statement of work alone, by
 concrete cases through it. A second reading added cases S1 to S5. The floorplan at the fixed
 outline was reviewed in the same way against the changed plan, and added cases F1 to F12. The
 clock gating that saves power was reviewed against the plan with its new Clock gating section,
-and added cases G1 to G7. Each finding below names the
+and added cases G1 to G7. The rule for a core reset inside the commit handshake and its RTL patch
+(functional ECO 1) were reviewed against the interface specification and the patch, with cases
+simulated on the patched and the frozen RTL, and added cases E1 to E3. Each finding below names the
 failing case, the fix that went into the specification (doc/plan.rst, doc/interface.rst) and the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``); run records
 are in runs/.
@@ -204,3 +206,18 @@ are in runs/.
      - With the read register and both look-ahead words on one gate, the enable's term for the first look-ahead adds no edge, because stage 10 of a pixel falls between a read and a second look-ahead in every line of 258 slots; a mutant that drops it would survive.
      - The enable is beat 0 valid at stage 2 or 18, and the plan states that every line runs all its pixel slots.
      - Bench ``workload``, ``borders`` and ``raster`` (RTL and netlists); the same bench with the enable cut to the reads alone fails.
+   * - E1
+     - medium
+     - A core reset that acts at n0 + 2 in the phase where the copy edge is a ``clk_axi`` edge leaves a copied commit pending on the frozen RTL, so it is copied again at the next start of frame. The existing ``resets`` run passes on the frozen RTL, and the ECO's design named a run ``commit_reset`` that no bench patch held yet.
+     - Bench run ``commit_reset`` added as a patch in ``eco/``.
+     - Bench ``commit_reset`` on the patched RTL and on the ECO's netlists (sign-off bench and gate simulation); the fault case ``eco1_frozen_rtl`` runs it on the frozen RTL, where it fails.
+   * - E2
+     - low
+     - A reset that acts at n0 + 2 clears ``COMMIT_DONE`` one core cycle after the copy set it. A STATUS read and ``irq`` see the bit only when n0 + 2 is a ``clk_axi`` edge, while the text said that nothing depended on the phase.
+     - Commit limits the phase independence to the copy, ``COMMIT_PENDING`` and the tables, and states the one-cycle ``COMMIT_DONE`` and its ``irq``.
+     - Bench ``commit_reset``, with STATUS and ``irq`` compared with the model.
+   * - E3
+     - low
+     - The rule was stated three times; Resets said that the register file keeps its values while ``COMMIT_PENDING`` falls during a held core reset; the plan and the RTL's reset comment said that every register read by the other domain has a synchronized reset.
+     - The rule is stated once, in Commit; Resets names the fall of ``COMMIT_PENDING``; the plan and the patched comment name the commit acknowledge as the register without a reset.
+     - Four-state reset check on the patched RTL, its synthesized netlist and the ECO'd routed netlist (``make eco1-checks``).

@@ -9,9 +9,15 @@ clocking in the design plan.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from a checkout and gathers each level's set in
-``build/handoff/hawkfish`` and ``build/handoff/bin_slice``. Each folder has a ``MANIFEST`` with the
-commit that built it and a checksum of every file. Nothing here is committed.
+The top to integrate is the ECO'd top of release 1.3, ``build/hawkfish_eco1``: release 1.2's
+routed top with functional ECO 1 made in metal, which fixes the commit handshake under a core reset
+(interface specification, Commit). Its cells, ports, pins and outline are release 1.2's, so a
+floorplan made for release 1.2 stands. ``make handoff`` builds both levels and the ECO from a
+checkout and gathers the strip's set in ``build/handoff/bin_slice`` and the ECO'd top's in
+``build/handoff/hawkfish_eco1``, with its files named ``hawkfish.*`` as before. ``make
+handoff-frozen`` gives release 1.2's top in ``build/handoff/hawkfish`` instead, which must not be
+taken for the chip. Each folder has a ``MANIFEST`` with the commit that built it and a checksum of
+every file. Nothing here is committed.
 
 ================  ==========================================  =============================================
 view              file                                        notes
@@ -110,7 +116,9 @@ Spare cells and late changes
 
 Both levels carry clusters of spare cells (a NAND2, NOR2, inverter, buffer, MUX2, AND-OR and scan
 flip-flop with two tie cells, named ``spare_<region>_<n>_<kind>``) within 100 um of every logic
-cell, for fixes in metal alone. ``make spare-report`` lists them. A round of the ECO stage on a
+cell, for fixes in metal alone. ``make spare-report`` lists them. ECO 1 took the NAND2 of cluster
+``input_6`` into use, beside the register file's commit logic; the floorplan check lists it as a
+spare in use. A round of the ECO stage on a
 released database, timed with the sign-off's parasitics, is ``make eco-round-bin_slice
 ECO_PARASITICS=DIR`` (or ``eco-round-hawkfish``), where DIR holds the sign-off's ``slow_*``,
 ``typ_*`` and ``fast_*.spef``.
