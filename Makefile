@@ -194,9 +194,10 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci ci-signoff ci-early signoff
 ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault ci-early
 
-ci-signoff:
+ci-signoff: eco1-sources
 	$(SIGNOFF) run signoff/hawkfish.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bin_slice
+	$(SIGNOFF) run signoff/hawkfish_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish_eco1
 
 # The strip is judged on its placed DEF, the top on its synthesized netlist.
 ci-early: $(BUILD)/bin_slice/4_global.odb $(BUILD)/synth-hawkfish/netlist.v $(SLICE_VIEWS)

@@ -170,3 +170,10 @@ min = 0.132
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
 min = 0.027
+
+# FAULTS
+# The new bench run must fail on the frozen RTL.
+[[fault]]
+patch = "tests/faults/eco1_frozen_rtl.patch"
+build = "make eco1-sources"
+fails = "bench"
