@@ -169,13 +169,14 @@ def main():
             fault(f"{name} is {master}, not {KINDS[kind]}")
         if location is None:
             fault(f"{name} is not placed")
+        # A spare that an ECO took into use drives a net; its inputs are logic, not ties.
+        for pin, direction in directions.get(master, {}).items():
+            net = pins_of[name].get(pin)
+            if direction == "OUTPUT" and net is not None and len(nets[net]) > 1:
+                used.add(name)
         for pin, direction in sorted(directions.get(master, {}).items()):
             net = pins_of[name].get(pin)
-            if direction == "OUTPUT":
-                if net is not None and len(nets[net]) > 1:
-                    used.add(name)
-                continue
-            if direction != "INPUT":
+            if direction != "INPUT" or name in used:
                 continue
             if net is None:
                 fault(f"{name}/{pin} is floating")
