@@ -7,7 +7,8 @@ outline was reviewed in the same way against the changed plan, and added cases F
 clock gating that saves power was reviewed against the plan with its new Clock gating section,
 and added cases G1 to G7. The rule for a core reset inside the commit handshake and its RTL patch
 (functional ECO 1) were reviewed against the interface specification and the patch, with cases
-simulated on the patched and the frozen RTL, and added cases E1 to E3. Each finding below names the
+simulated on the patched and the frozen RTL, and added cases E1 to E3. Writing the ECO's bench run
+from the specification added E4 and E5. Each finding below names the
 failing case, the fix that went into the specification (doc/plan.rst, doc/interface.rst) and the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``); run records
 are in runs/.
@@ -221,3 +222,13 @@ are in runs/.
      - The rule was stated three times; Resets said that the register file keeps its values while ``COMMIT_PENDING`` falls during a held core reset; the plan and the RTL's reset comment said that every register read by the other domain has a synchronized reset.
      - The rule is stated once, in Commit; Resets names the fall of ``COMMIT_PENDING``; the plan and the patched comment name the commit acknowledge as the register without a reset.
      - Four-state reset check on the patched RTL, its synthesized netlist and the ECO'd routed netlist (``make eco1-checks``).
+   * - E4
+     - low
+     - "``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy" leaves open a COMMIT or table write performed exactly at the second edge, which a one-edge core reset at n0 + 2 followed by a write in the first cycle after it reaches. The RTL accepts it.
+     - Commit states that such a write at the first ``clk_axi`` edge after the copy is refused and one at the second or later accepted; a row in Where requests meet.
+     - Bench ``commit_reset`` keeps its writes off that edge; the ``registers`` and ``tables`` runs write after every commit.
+   * - E5
+     - low
+     - Resets said that reads of the core's status bits return their reset values from the first ``clk_core`` edge after ``rst_core_n`` falls, but a read loaded at that edge returns the values from before it.
+     - Resets says that a read loaded after that edge returns the reset values.
+     - Bench ``resets`` (expects the old value at that edge), ``commit_reset``.

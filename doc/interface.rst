@@ -217,7 +217,9 @@ edge n0), the core copies ``LINE_PERIOD``, ``SAT_THRESHOLD``, ``HALO_SHIFT``, th
 the kernels at edge n0 + 1, all at once, and sets ``STATUS.COMMIT_DONE`` and clears
 ``STATUS.DEFAULTS`` at that edge. The frame that starts at edge n0 is the first to use the new
 tables, from its first beat, and ``LINE_PERIOD`` sets its schedule from its line 1 on.
-``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy. A commit set after edge n0
+``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy: a table or COMMIT write
+performed at the first ``clk_axi`` edge after the copy is refused, one performed at the second or
+later is accepted, and a read loaded at the second edge or later sees the bit low. A commit set after edge n0
 waits for the next accepted start of frame. A frame never mixes two settings.
 
 A core reset acts at the first ``clk_core`` edge after ``rst_core_n`` falls. Whether the copy is
@@ -275,7 +277,8 @@ Core reset alone (``rst_core_n`` low):
   status bits clear. A commit that meets the reset is taken or finished as Commit states.
 * The register file keeps its values, except that ``COMMIT_PENDING`` falls when a copied commit
   finishes its handshake. Reads of the core's status bits return their reset values
-  from the first ``clk_core`` edge after ``rst_core_n`` falls.
+  when the read is loaded at a ``clk_axi`` edge after the first ``clk_core`` edge after
+  ``rst_core_n`` falls. A read loaded at that edge itself returns the values from before it.
 
 AXI reset alone (``rst_axi_n`` low):
 
@@ -299,6 +302,8 @@ status event one core edge before the clear      the bit is set, then cleared
 COMMIT write and start of frame                  the commit applies to the frame if its write is performed at
                                                  or before the edge that accepts the start of frame
 table or COMMIT write while COMMIT_PENDING       refused with SLVERR, nothing changes
+table or COMMIT write after a copy               refused at the first ``clk_axi`` edge after the copy, accepted
+                                                 from the second on
 second start of frame during the flush           refused as a raster error, its frame is lost
 start of frame at edge 1, 2 or 3 after a core    ignored at 1 and 2, accepted at 3; the ignored frame's later
 reset                                            beats set DROPPED

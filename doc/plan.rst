@@ -580,18 +580,18 @@ they are, and make rebuilds the frozen top from them. The change itself is kept 
 The ECO's own goals are these, all held in the configuration's goals except the flat figures, which
 the flat timing run reports:
 
-=====================================  ==========================  ===============================
-figure                                 goal                        reason
-=====================================  ==========================  ===============================
-cells added, removed, resized, moved   0                           a metal-only change
-nets rerouted                          10 at most                  five nets carry the edits; a few
-                                                                   neighbours may be moved by the
-                                                                   router
-top setup slack, slow and fast         at least 1.784 and 3.666 ns release 1.2's sign-off figures
-top hold slack, slow and fast          at least 0.132 and 0.027 ns release 1.2's sign-off figures
-flat setup slack, slow                 at least 0.666 ns           release 1.2's flat timing
-flat hold slack, slow and fast         at least 0.014 and 0.030 ns release 1.2's flat timing
-=====================================  ==========================  ===============================
+=====================================  ============================  ===============================
+figure                                 goal                          reason
+=====================================  ============================  ===============================
+cells added, removed, resized, moved   0                             a metal-only change
+nets rerouted                          10 at most                    four nets carry the edits; a few
+                                                                     neighbours may be moved by the
+                                                                     router
+top setup slack, slow and fast         at least 1.784 and 3.666 ns   release 1.2's sign-off figures
+top hold slack, slow and fast          at least 0.132 and 0.027 ns   release 1.2's sign-off figures
+flat setup slack, slow                 at least 0.666 ns             release 1.2's flat timing
+flat hold slack, slow and fast         at least 0.014 and 0.030 ns   release 1.2's flat timing
+=====================================  ============================  ===============================
 
 Budgets
 -------

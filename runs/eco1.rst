@@ -1,0 +1,142 @@
+Functional ECO 1: a core reset inside the commit handshake
+==========================================================
+
+Release 1.3 is release 1.2's routed top with one functional change made in metal. Release 1.2's
+record of surviving mutants (top, draw 2, mutant 100) showed that a core reset between a commit's
+copy and the fall of ``COMMIT_PENDING`` left the commit pending in one phase of ``clk_axi`` and
+finished it in the other. The RTL, bench and model of release 1.2 stay as they were, and the change
+lives in ``eco/`` and in ``flow/hawkfish_eco1/``.
+
+Rule
+----
+
+The interface specification (Commit) now says that a core reset acts at the first ``clk_core``
+edge after ``rst_core_n`` falls, and that the outcome depends on that edge alone:
+
+* at or before the copy edge n0 + 1 the copy is stopped, and the commit stays pending and is taken
+  at the next accepted start of frame;
+* at any later edge the copy has been made, ``COMMIT_PENDING`` falls as it would without the reset,
+  and the core runs its reset tables with ``DEFAULTS`` set.
+
+After any core reset software waits for ``COMMIT_PENDING`` to read 0 and then writes COMMIT again if
+``DEFAULTS`` reads 1. We let a copied commit finish rather than stay pending, so that
+``COMMIT_PENDING`` never rises again after software has seen it fall, and table writes are refused
+for the same time with or without a reset. The RTL change (``eco/rtl.patch``) takes the core reset
+off the commit acknowledge, which is release 1.2's mutant 100.
+
+Review
+------
+
+The rule and the patch were reviewed against the specification with 156 simulated cases of core,
+AXI and combined resets on the patched and the frozen RTL. The review found no fault in the patched
+RTL. It confirmed that the frozen RTL fails in one case only: the copy edge on a ``clk_axi`` edge
+and a core reset acting at n0 + 2, after which the commit is copied a second time. It raised three
+findings, now cases E1 to E3 of the design review:
+
+* E1 (medium): no bench run covered the change (``commit_reset`` was named but not written), and
+  the existing ``resets`` run passes on the frozen RTL.
+* E2 (low): a reset at n0 + 2 leaves ``COMMIT_DONE`` set for one core cycle, which STATUS and
+  ``irq`` see in one ``clk_axi`` phase only, while the text claimed full phase independence.
+* E3 (low): the rule was stated three times, Resets did not name the fall of ``COMMIT_PENDING``
+  during a held reset, and the plan and the reset comment still gave every crossing register a
+  reset.
+
+Test
+----
+
+Bench run ``commit_reset`` (``eco/bench.patch``) applies a core reset at every core edge from n0
+to two ``clk_axi`` edges after ``COMMIT_PENDING`` falls, with the start of frame on a ``clk_axi``
+edge and between two, held for 1 to 4 edges, for 28 edges across the whole handshake, and during
+traffic. In the first cycle after each release it writes COMMIT and reads STATUS, and the next
+frames are compared with the model on the tables that the rule gives. On the patched sources the
+run takes 3.9 s, and all nine runs together 16 s (sign-off bench, 13 of 13 items).
+
+The fault case ``eco1_frozen_rtl`` runs the same bench on the frozen ``hf_config.sv``. It fails at
+the first case where the outcome depends on the phase:
+
+.. code-block:: text
+
+   edge 72328: start of frame between clk_axi edges, core reset at n0 + 2 for 4 edges, copy made
+   ERROR t=627900000 edge 72339: COMMIT write after the core reset: response 10, expected 00
+   ERROR t=627900000 edge 72339: STATUS after the core reset 00000300, expected 00000200
+   ERROR t=627991000 edge 72349: irq 1, expected 0
+   BENCH FAIL
+
+Finding the changed logic
+-------------------------
+
+The patched copy was synthesized as the frozen top was (4,887 cells against 4,891). The
+equivalence checker, given the frozen RTL as reference and the patched netlist
+(``make eco1-changed-registers``), found them different at one point and traced it to the commit
+acknowledge's next state:
+
+.. code-block:: text
+
+   diagnosis: points that differ, with registers paired by name or behaviour (1): _1930_[0]:data
+   diagnosis: suspect: u_config._0923_ (sg13g2_inv_1) net u_config._0463_, should be the golden's _980_
+   diagnosis: suspect: u_config.commit_ack$_SDFF_PP0_ (sg13g2_dfrbpq_1) net at its data
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+In the frozen routed top the register's data comes from a NOR of the handshake term (an
+OR-AND-invert of acknowledge, copy and pending, ``u_config._0917_``) and the inverted core reset. The
+patched synthesis takes the same OR-AND-invert through an inverter. On the frozen netlist the same
+step proves the two equal (exit 0), so it fails as it should (``make eco1-changed-registers-fault``).
+
+Edits
+-----
+
+``flow/hawkfish_eco1/eco1.tcl`` starts from the frozen top's ``final.odb`` once make has checked
+that its DEF is release 1.2's (``eco/release_1_2.sha256``). It checks every cell and pin that it
+edits, then:
+
+==========================  =====  ===========================================================
+instance                    pin    change
+==========================  =====  ===========================================================
+``u_config._0918_`` (NOR2)  Y      left open: the replaced cell stays in place
+``spare_input_6_nand2``     A, B   to ``u_config._0460_``, the handshake term, so it inverts it
+``spare_input_6_nand2``     Y      to ``u_config._0461_``, the register's data
+``u_config._0918_``         A, B   to ``spare_input_6_low``, the two tie pins that the NAND2 freed
+==========================  =====  ===========================================================
+
+The spare NAND2 is the nearest free one to the register (about 70 um). An inverter was tried
+first, but it frees one tie pin and the NOR needs two, which left the low tie net with ten pins,
+over the cells' fanout limit of eight that the spare plan keeps. With the NAND2 every tie net keeps
+eight. The stage routed the four touched nets (``u_config._0460_``, ``u_config._0461_``,
+``net4322``, ``spare_input_6_low``) with no router violation and no antenna violation, and added,
+removed, resized or moved no cell.
+
+.. image:: hawkfish_eco1_change.png
+
+Sign-off
+--------
+
+SIGNOFF_RESULTS
+
+The ``[frozen]`` check against the release's DEF:
+
+.. code-block:: text
+
+   frozen: ports 0 changes, pins 0 changes, outline 0 changes, base_layers 0 changes
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
+
+Slack before and after, in ns. The top's figures are the sign-off's; the flow's own extraction gave
++1.804 / +3.582 ns setup and +0.113 / +0.031 ns hold before and after. The strip is not touched.
+
+SLACK_TABLE
+
+Project checks on the ECO'd top (``make eco1-checks``): the four-state reset check on the patched
+RTL, its synthesized netlist and the routed netlists; flat timing of both levels in all four
+placements; scan shift through all twelve chains (no spare flip-flop is taken into use); latency 34
+in all four slices of the RTL and of the routed netlist; the hand-off views against routed timing
+at three corners; the floorplan check with its spares, which lists ``spare_input_6_nand2`` as in
+use; the cell budget.
+
+Open
+----
+
+* After the ECO one NAND2 is used, so the nearest free NAND2 lies farther than 100 um from some
+  logic cells; SPARE_NOTE
+* The edits are listed by hand from the two netlists' cones; the ECO has no general cone mapper.
+  The sign-off's equivalence check against the patched synthesis and its RTL check judge them.
+* A core reset that falls within a path delay of the copy edge gives one of the two stated
+  outcomes by reading; this was not checked in timing.
