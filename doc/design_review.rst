@@ -226,7 +226,7 @@ are in runs/.
      - low
      - "``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy" leaves open a COMMIT or table write performed exactly at the second edge, which a one-edge core reset at n0 + 2 followed by a write in the first cycle after it reaches. The RTL accepts it.
      - Commit states that such a write at the first ``clk_axi`` edge after the copy is refused and one at the second or later accepted; a row in Where requests meet.
-     - Bench ``commit_reset`` keeps its writes off that edge; the ``registers`` and ``tables`` runs write after every commit.
+     - Not covered by a bench run: ``commit_reset`` keeps its writes off that edge, and no run was checked for a write that lands on it.
    * - E5
      - low
      - Resets said that reads of the core's status bits return their reset values from the first ``clk_core`` edge after ``rst_core_n`` falls, but a read loaded at that edge returns the values from before it.
