@@ -110,7 +110,27 @@ removed, resized or moved no cell.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The record run (``make signoff SIGNOFF_FLAGS=--record`` on commit RECORD_COMMIT) gave SIGNOFF PASS
+at all three configurations: bin_slice (29 checks), hawkfish (30) and hawkfish_eco1 (32, with
+levels, goals and the fault case). The ECO's lines:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  rtl          6 of 6 items passed, 194 s
+   PASS  bench        13 of 13 items passed, 195 s
+   PASS  gatesim      18 of 18 items passed, 376 s
+   PASS  mutants      2 of 2 items passed, 517 s
+   PASS  goals        17 of 17 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 78 s
+   SIGNOFF PASS hawkfish_eco1: 32 passed; not applicable: rebuilt, record
+
+The equivalence check proved all 2,063 registers' next states and all 143 outputs of the ECO'd
+routed netlist equal to the patched synthesis, and the RTL check proved them equal to the patched
+RTL. Gate simulation ran ``commit_reset`` and the other eight runs on both netlists from four start
+states. Mutants of the patched RTL: 30 of 30 and 20 of 20 caught. Power at the workload is
+48.66 mW, IR drop 0.053%, as in release 1.2.
 
 The ``[frozen]`` check against the release's DEF:
 
@@ -122,7 +142,19 @@ The ``[frozen]`` check against the release's DEF:
 Slack before and after, in ns. The top's figures are the sign-off's; the flow's own extraction gave
 +1.804 / +3.582 ns setup and +0.113 / +0.031 ns hold before and after. The strip is not touched.
 
-SLACK_TABLE
+================================  =====================  =====================
+slack (ns)                        before (release 1.2)   after (ECO'd top)
+================================  =====================  =====================
+top setup, slow / fast            +1.785 / +3.667        +1.785 / +3.667
+top hold, slow / fast             +0.133 / +0.028        +0.133 / +0.028
+flat setup, slow / fast           +0.666 / +3.589        +0.666 / +3.589
+flat hold, slow / fast            +0.014 / +0.030        +0.014 / +0.030
+bin_slice setup / hold            +0.647 / +0.062        not changed
+================================  =====================  =====================
+
+The edited endpoint, the acknowledge's data pin, has 5.99 ns of setup slack and 0.23 ns of hold
+slack in a timing session on the ECO'd database with its own extraction at both corners, far from
+the worst paths of either.
 
 Project checks on the ECO'd top (``make eco1-checks``): the four-state reset check on the patched
 RTL, its synthesized netlist and the routed netlists; flat timing of both levels in all four
@@ -135,7 +167,9 @@ Open
 ----
 
 * After the ECO one NAND2 is used, so the nearest free NAND2 lies farther than 100 um from some
-  logic cells; SPARE_NOTE
+  logic cells. The spare report on the ECO'd DEF finds 51 logic cells up to 115.0 um from a free
+  NAND2, over the spare plan's 100 um, and lists the NAND2 as in use; the frozen top's report
+  still passes.
 * The edits are listed by hand from the two netlists' cones; the ECO has no general cone mapper.
   The sign-off's equivalence check against the patched synthesis and its RTL check judge them.
 * A core reset that falls within a path delay of the copy edge gives one of the two stated

@@ -208,6 +208,8 @@ Open
   proved ones, and the RTL is locked, so the target cannot be met in this release.
 * Mutants 23, 25 and 17: the window part of the argument is a reading with simulation evidence.
 * Top mutant 13: a reading with one simulated case.
-* Top mutant 100: the specification gives no outcome for a core reset within two ``clk_axi``
-  edges after a copy, and the RTL's outcome depends on the phase of ``clk_axi``.
+* Top mutant 100: the specification gave no outcome for a core reset within two ``clk_axi``
+  edges after a copy, and the RTL's outcome depends on the phase of ``clk_axi``. Release 1.3
+  decides the case in the specification and makes this mutant's change as functional ECO 1
+  (runs/eco1.rst); the frozen top keeps the old behaviour.
 * The harnesses model each mutant by hand, and the proofs hold in functional mode only.

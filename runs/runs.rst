@@ -51,4 +51,8 @@ ECO round, sign-off RC    bin_slice  slack checks    +0.647      0          +0.0
 ECO round, sign-off RC    hawkfish   slack checks    +1.785      0          +0.042      -         -      -             late_changes.rst
 kit deck, top GDS 1.2     hawkfish   DRC             -           -          -           -         2,158  -             late_changes.rst
 release 1.2, --release    both       sign-off PASS   +0.647      0          +0.062      0         0      -             release_1_2.rst
+ECO 1, spare inverter     hawkfish   route (flow)    +1.804      0          +0.031      0         0      228,685       eco1.rst
+ECO 1, spare NAND2        hawkfish   route (flow)    +1.804      0          +0.031      0         0      228,685       eco1.rst
+sign-off 1.3, ECO 1       hawkfish   sign-off PASS   +1.785      0          +0.028      0         0      228,685       eco1.rst
+flat 1.3, ECO'd top       both       GDS             +0.666      0          +0.014      -         -      -             eco1.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

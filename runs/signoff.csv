@@ -30,3 +30,20 @@ hawkfish,setup_slack_ns,1.78495
 hawkfish,synth_cells,4891
 hawkfish,timed_endpoints,11218
 hawkfish,wire_length_um,861805
+hawkfish_eco1,bench_cycles_per_pixel,8
+hawkfish_eco1,bench_latency_cycles,34
+hawkfish_eco1,cell_area_um2,228685
+hawkfish_eco1,core_area_um2,6.37518e+06
+hawkfish_eco1,die_area_um2,6.48e+06
+hawkfish_eco1,die_aspect_ratio,2
+hawkfish_eco1,excepted_endpoints,12
+hawkfish_eco1,exceptions,8
+hawkfish_eco1,hold_slack_ns,0.027956
+hawkfish_eco1,latency_spread_cycles,0
+hawkfish_eco1,max_delays_ns,8.68
+hawkfish_eco1,period_ns,8.68
+hawkfish_eco1,power_mw,48.6625
+hawkfish_eco1,setup_slack_ns,1.78496
+hawkfish_eco1,synth_cells,4887
+hawkfish_eco1,timed_endpoints,11218
+hawkfish_eco1,wire_length_um,861922

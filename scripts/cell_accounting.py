@@ -168,8 +168,10 @@ def main():
     if missing or "top" not in report:
         fail(f"{report_path} has no {', '.join(missing) or 'top'}")
     top = report["top"]
-    def_path = listed_input(root, report, f"build/{top}/final.def")
-    netlist_path = listed_input(root, report, f"build/synth-{top}/netlist.v")
+    # The configuration's name gives the build folders, so that an ECO'd top finds its own.
+    name = report.get("name", top)
+    def_path = listed_input(root, report, f"build/{name}/final.def")
+    netlist_path = listed_input(root, report, f"build/synth-{name}/netlist.v")
     layout = read_components(def_path)
     synthesis = read_netlist(netlist_path)
 

@@ -14,30 +14,32 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: release 1.2, signed off.** Release 1.2 readies the block for late changes on the RTL
-of release 1.1. Both layouts carry spare cells (a NAND2, NOR2, inverter, buffer, MUX2, AND-OR and
-scan flip-flop in each cluster, within 100 um of every logic cell) and end with an ECO stage that
-runs on every build and can run again on a released database with the sign-off's parasitics
-(runs/late_changes.rst). The bench gained runs against the mutants that survived it, and 21 of
-the 26 survivors of six draws are proved, from reset inside the real top, to change no output
-(runs/mutant_survivors.rst). Both levels ended in SIGNOFF PASS with the project's checks, and a
-clean `make signoff SIGNOFF_FLAGS=--release` of commit 654a153 passed (bin_slice 30 checks,
-hawkfish 31) in 49 minutes (runs/release_1_2.rst). No design fault was found, so this release has
-no functional ECO and `eco/` holds no patch.
+**Status: release 1.3, signed off.** Release 1.3 is release 1.2's routed top with one
+functional ECO made in metal. The interface specification now gives one outcome for a core reset
+inside the commit handshake, whatever the phase of `clk_axi` (Commit), and the ECO'd top
+`build/hawkfish_eco1` meets it: a spare NAND2 rewired in place of one NOR, four nets rerouted, no
+cell added, removed, resized or moved. The frozen RTL, bench and scripts of release 1.2 still
+build the frozen top, and the change lives in `eco/` (RTL and bench patches) and
+`flow/hawkfish_eco1/` (runs/eco1.rst). The ECO'd top is the one for integration
+(doc/integration.rst). RELEASE_SENTENCE
+
+Release 1.2 readied the block for late changes: spare cells at both levels, an ECO stage in every
+build (runs/late_changes.rst), and bench runs and proofs against the mutants that survived
+(runs/mutant_survivors.rst).
 
 ## Releases
 
-| | release 1.0 | release 1.1 | release 1.2 |
-|---|---|---|---|
-| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) |
-| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants |
-| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 |
-| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 |
-| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) |
-| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 |
-| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares |
-| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 |
-| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst |
+| | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
+|---|---|---|---|---|
+| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | RELEASE_COMMIT (frozen layouts of release 1.2, ECO'd top) |
+| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset |
+| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) |
+| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) |
+| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) |
+| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 |
+| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use |
+| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) |
+| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst |
 
 Setup is the slow corner's and hold the worse of both corners, each from the level's sign-off;
 flat timing is `make flat-timing`. The mutant counts are those of the sets over all modules and
@@ -71,6 +73,22 @@ is named. Power is the sign-off's, at the typical corner on the bench's workload
 | about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | design plan, Units |
 | 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | the same | layout |
 
+Release 1.3's own targets, from the record run of `make signoff SIGNOFF_FLAGS=--record` (runs/eco1.rst):
+
+| target | release 1.3 | where |
+|---|---|---|
+| SIGNOFF PASS with `--release` at bin_slice, hawkfish and hawkfish_eco1 | RELEASE_RESULT | runs/release_1_3.rst |
+| `[frozen]` with ports, pins, outline and base layers (metal only) | 0 changes in each | sign-off of hawkfish_eco1 |
+| cells added, removed, resized, moved: 0; nets rerouted at most 10 | 0, 0, 0, 0; 4 nets | sign-off goals of hawkfish_eco1 |
+| top slack held: setup at least +1.784 / +3.666 ns, hold at least +0.132 / +0.027 ns (slow / fast) | +1.785 / +3.667 ns, +0.133 / +0.028 ns | sign-off goals of hawkfish_eco1 |
+| flat slack held: setup at least +0.666 ns, hold at least +0.014 / +0.030 ns | +0.666 ns, +0.014 / +0.030 ns | `make eco1-checks` |
+| the new test fails on the frozen RTL and passes on the ECO'd netlist in gate simulation | fails (COMMIT write SLVERR, STATUS 0x300 for 0x200); passes on the synthesized and the routed netlist from four starts | sign-off faults and gatesim |
+| mutants of the patched RTL meet their bars | 30 of 30, 20 of 20 | sign-off of hawkfish_eco1 |
+| all bench runs under 40 s | 11.6 s for nine runs | sign-off of hawkfish_eco1 |
+| power goals at the workload, 13.3 and 59.0 mW | 10.42 and 48.66 mW | sign-off goals |
+| at most 150 delay cells, at most 104,560 placed cells spares apart | 143, 104,278 | `make eco1-checks` (cell budget) |
+| scan shift, reset check, latency 34, hand-off views, floorplan check on the ECO'd top | all pass; the floorplan check lists the spare in use | `make eco1-checks` |
+
 | slice | latency, RTL | latency, routed netlist of a696474 (`make latency-netlist`) | routed netlist, release 1.2 |
 |---|---|---|---|
 | 0 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
@@ -82,10 +100,12 @@ is named. Power is the sign-off's, at the typical corner on the bench's workload
 
 | command | does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks; `bin_slice` through global placement with its floorplan and scan check and fault case, and the equivalence proof; the top's floorplan check on its floorplan and global placement, and its fault case; the four-state reset check and its fault case; sign-off's early checks of both levels |
+| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks, and the ECO's lock, design and bench; `bin_slice` through global placement with its floorplan and scan check and fault case, and the equivalence proof; the top's floorplan check on its floorplan and global placement, and its fault case; the four-state reset check and its fault case; sign-off's early checks of both levels |
 | `make bin_slice`, `make views`, `make hawkfish` | each level from its RTL to `build/BLOCK/final.gds`, and the strip's LEF and timing views |
-| `make handoff` | each level's hand-off set in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC per mode and port budgets, with a manifest of checksums |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, and the project's own checks (those below, the spare report and the survivor proofs); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | the strip's and the ECO'd top's hand-off sets in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC per mode and port budgets, with a manifest of checksums (`make handoff-frozen` gives release 1.2's top) |
+| `make signoff` | every level from a clean checkout to GDS, ECO 1 on the top, the whole sign-off of bin_slice, hawkfish and hawkfish_eco1, and the project's own checks (those below, the spare report and the survivor proofs) on the frozen and on the ECO'd top; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco1-sources`, `make hawkfish_eco1` | the patches in `eco/` applied to a copy of the RTL, bench and model in `build/eco1/src`, and ECO 1 on the frozen top's routed database into `build/hawkfish_eco1` (after the registers that it changes are found, `make eco1-changed-registers`) |
+| `make eco1-checks` | the project's checks on the ECO'd top |
 | `make flat-timing`, `make scan-check`, `make latency-netlist` | flat timing of both levels, scan shift through the routed netlists, and the latency of each slice in RTL and routed netlist |
 | `make handoff-check` | each level's Liberty port arcs against routed timing at three corners, and its LEF against the routed DEF |
 | `make cell-budget`, `make records` | the whole design's placed and delay cells against release 1.1's targets, and each level's power and cell records in `build/records/` |
@@ -123,7 +143,10 @@ The team tools, their versions and the step that each runs are listed in
 
 ## Closed and open
 
-Closed in release 1.2: spare cells at both levels, planned in the design plan and checked by
+Closed in release 1.3: the outcome of a core reset inside the commit handshake, decided in the
+interface specification (Commit) and reviewed (cases E1 to E5), and met by the ECO'd top through a
+metal-only ECO with its own bench run, fault case and sign-off configuration (runs/eco1.rst).
+Release 1.2's top mutant 100 was this case. Closed in release 1.2: spare cells at both levels, planned in the design plan and checked by
 the spare report and the floorplan check; the ECO stage in every build, also run once on each
 released layout with the sign-off's parasitics; a record of every surviving mutant of six draws
 with its test or proof (runs/mutant_survivors.rst); the kit's extra DRC rules on the top's GDS
@@ -143,12 +166,19 @@ Open:
   bit) are proved only in part. The other draws meet both bars at both levels. Two survivors of
   other draws stay on a reading (the window's valid bit in the strip's draw 3, and a seed SRAM's
   clock inverted in the top's draw 2).
-- The interface specification gives no outcome for a core reset within two `clk_axi` edges
-  after a commit's copy: the commit stays pending or is dropped, with `STATUS.DEFAULTS` set,
-  depending on the phase of `clk_axi` (runs/mutant_survivors.rst, top mutant 100). Fixing it
-  needs a decision in the specification, and then a functional ECO.
-- The ECO stage has no path yet for a functional patch (the patched RTL resynthesized and its
-  changed cones mapped onto the spares), and no metal-only change has been tried on the spares.
+- The frozen top `build/hawkfish` keeps release 1.2's behaviour under a core reset inside the
+  commit handshake and fails the new bench run; it stays buildable and signed off as release 1.2,
+  but is not the top for integration.
+- ECO 1's edits were derived by hand from the cones of the frozen routed netlist and the patched
+  synthesis and are written as plain connect commands; the ECO has no general cone mapper. The
+  sign-off's equivalence and RTL checks judge the result.
+- After ECO 1 the nearest free spare NAND2 lies up to 115.0 um from 51 logic cells of the top,
+  over the 100 um that the spare plan aims at (`scripts/spare_report.py` on the ECO'd DEF); the
+  frozen top's spare report still passes.
+- No bench run writes COMMIT or a table exactly on the second `clk_axi` edge after a copy, where
+  the specification now says the write is accepted (design review E4).
+- A core reset that falls within a path delay of the copy edge gives one of the two stated
+  outcomes by reading; this was not checked in timing.
 - Spares: the top carries 5.0% of its cells as spares, not about 1%, because its logic is spread
   so thinly that the 100 um reach needs 53 clusters. The spare flip-flops and their clock
   branches raise the power at the specified operating point to an estimated 13.7 mW a strip and
@@ -177,7 +207,9 @@ Open:
 
 The RTL is frozen at commit a9e943f (four lanes); a later RTL change needs a reason from a report,
 a review or a failing test, named in its commit (release 1.1: the power record). Release 1.2
-changes no RTL: the sign-off's lock check holds `rtl/` to commit c0d220f. At the first
+changes no RTL: the sign-off's lock check holds `rtl/` to commit c0d220f. Release 1.3 leaves
+`rtl/`, the bench and the model as they are (all locked), and its change is `eco/rtl.patch`
+applied to a copy (the specification's Commit rule, release 1.2's top mutant 100). At the first
 synthesis of the frozen RTL:
 
 | level | standard cells | standard-cell area | SRAMs | SRAM area |
