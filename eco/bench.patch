@@ -1,6 +1,6 @@
 --- a/tb/hawkfish_tb.sv
 +++ b/tb/hawkfish_tb.sv
-@@ -1428,6 +1428,189 @@
+@@ -1428,6 +1428,183 @@
      expect_reg(ADDR_STATUS, 32'h101, 32'h707);
    endtask
  
@@ -137,17 +137,9 @@
 +  // one case; new tables are then committed for the next, which starts after the frame that checks them
 +  task automatic commit_reset_case(inout tables_t t, inout longint start, input reset_case_t reset_case);
 +    frame_plan f;
-+    int        length;
 +    if (is_axi_edge(start) != reset_case.on_axi_edge)
 +      start++;
-+
-+    // A write performed where COMMIT_PENDING may still fall has an open outcome, so a reset after
-+    // the copy lasts at least until the first clk_axi edge after the copy.
-+    length = reset_case.length;
-+    if (reset_case.offset > 1 && start + reset_case.offset + length - 1 < axi_edge_from(start + 2))
-+      length = int'(axi_edge_from(start + 2) - start - reset_case.offset + 1);
-+
-+    reset_in_commit(t, start, reset_case.offset, length, reset_case.traffic, reset_case.probe, f);
++    reset_in_commit(t, start, reset_case.offset, reset_case.length, reset_case.traffic, reset_case.probe, f);
 +    t = random_tables(rng, 2080);
 +    write_tables(t);
 +    commit();
@@ -159,7 +151,9 @@
 +    tables_t     t;
 +    longint      start;
 +
-+    // every edge from n0 to two clk_axi edges after COMMIT_PENDING falls, in both phases
++    // Every edge from n0 to two clk_axi edges after COMMIT_PENDING falls, in both phases. A reset
++    // after the copy lasts until the first clk_axi edge after it at least, because a COMMIT write
++    // performed where COMMIT_PENDING may still fall has an open outcome.
 +    for (int phase = 0; phase < 2; phase++)
 +      for (int offset = 0; offset <= 8 + phase; offset++)
 +        cases.push_back('{phase == 0, offset, 1 + (offset + phase) % 4, 0, (offset + phase) % 2 == 1});
@@ -190,7 +184,7 @@
    // TEST SELECTION
  
    initial begin
-@@ -1516,6 +1699,10 @@
+@@ -1516,6 +1693,10 @@
          watchdog = 80000;
          test_beats();
        end
