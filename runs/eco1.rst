@@ -110,7 +110,7 @@ removed, resized or moved no cell.
 Sign-off
 --------
 
-The record run (``make signoff SIGNOFF_FLAGS=--record`` on commit RECORD_COMMIT) gave SIGNOFF PASS
+The record run (``make signoff SIGNOFF_FLAGS=--record`` on commit 4ca6cef) gave SIGNOFF PASS
 at all three configurations: bin_slice (29 checks), hawkfish (30) and hawkfish_eco1 (32, with
 levels, goals and the fault case). The ECO's lines:
 
@@ -156,7 +156,10 @@ The edited endpoint, the acknowledge's data pin, has 5.99 ns of setup slack and 
 slack in a timing session on the ECO'd database with its own extraction at both corners, far from
 the worst paths of either.
 
-Project checks on the ECO'd top (``make eco1-checks``): the four-state reset check on the patched
+The record run itself stopped at its last step, the ECO'd top's cell record, because the cell
+accounting script looked for the top's build folders by module name (``build/hawkfish``) instead of
+the configuration's (``build/hawkfish_eco1``). The script was fixed and ``make eco1-checks`` run
+again on the same build. Project checks on the ECO'd top (``make eco1-checks``): the four-state reset check on the patched
 RTL, its synthesized netlist and the routed netlists; flat timing of both levels in all four
 placements; scan shift through all twelve chains (no spare flip-flop is taken into use); latency 34
 in all four slices of the RTL and of the routed netlist; the hand-off views against routed timing

@@ -176,4 +176,4 @@ min = 0.027
 [[fault]]
 patch = "tests/faults/eco1_frozen_rtl.patch"
 build = "make eco1-sources"
-fails = "bench"
+fails = "bench:run/test=commit_reset"
