@@ -77,6 +77,41 @@ $(BUILD)/$(1)/$(2).odb: $(4) flow/$(1)/$(3).tcl flow/$(1)/setup.tcl $(FLOW_COMMO
 	  || (tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
+# FUNCTIONAL ECO ON THE ROUTED TOP
+# The start is timed on its extracted wires, which the rewired pins then leave until the end is
+# extracted again: timing estimates those nets meanwhile.
+LAYPNR_ALLOW_functional_eco := --allow STA-3192
+
+# build folder, flow folder, script, inputs
+define functional_eco_stage
+$(1)/final.odb: $(4) flow/$(2)/$(3).tcl flow/$(2)/setup.tcl $(FLOW_COMMON) constraints/hawkfish_func.sdc constraints/hawkfish_ports.sdc \
+                constraints/derates.sdc tools/layout_stage.tcl
+	mkdir -p $(1)/logs
+	FLOW_THREADS=$(THREADS) FLOW_SCRIPT=flow/$(2)/$(3).tcl FLOW_CHECKS="$(STAGE_CHECKS_route)" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) $(LAYPNR_ALLOW_route) $(LAYPNR_ALLOW_functional_eco) -exit tools/layout_stage.tcl \
+	  > $(1)/logs/$(3).log 2>&1 || (tail -30 $(1)/logs/$(3).log; exit 1)
+endef
+
+# build folder, flow folder, corner. The views keep the top's name.
+define functional_eco_view_rule
+$(1)/views/hawkfish_$(3).lib: $(1)/final.def flow/$(2)/views.tcl flow/$(2)/setup.tcl flow/hawkfish/setup.tcl $(FLOW_COMMON) \
+                              constraints/hawkfish_views.sdc tools/layout_stage.tcl
+	mkdir -p $(1)/views $(1)/logs
+	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_SCRIPT=flow/$(2)/views.tcl FLOW_CHECKS="" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) -exit tools/layout_stage.tcl > $(1)/logs/views_$(3).log 2>&1 \
+	  || (tail -30 $(1)/logs/views_$(3).log; exit 1)
+endef
+
+# build folder, flow folder, mode
+define functional_eco_constraints_rule
+$(1)/views/hawkfish_$(3).sdc: $(1)/final.def flow/common/constraints.tcl flow/$(2)/setup.tcl flow/hawkfish/setup.tcl $(FLOW_COMMON) \
+                              constraints/hawkfish_$(3).sdc constraints/hawkfish_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
+	mkdir -p $(1)/views $(1)/logs
+	FLOW_THREADS=$(THREADS) FLOW_BLOCK=hawkfish FLOW_SETUP=$(2) FLOW_MODE=$(3) FLOW_CORNER=slow FLOW_SCRIPT=flow/common/constraints.tcl \
+	  FLOW_CHECKS="" $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) -exit tools/layout_stage.tcl > $(1)/logs/constraints_$(3).log 2>&1 \
+	  || (tail -30 $(1)/logs/constraints_$(3).log; exit 1)
+endef
+
 # block, view script, corner
 define view_rule
 $(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/final.def flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_views.sdc tools/layout_stage.tcl
