@@ -325,21 +325,12 @@ $(eval $(call synthesis_rules,hawkfish_eco1,$(BUILD)/bin_slice/views/bin_slice_s
 # ECO 1 ON THE ROUTED TOP
 # The frozen top as make rebuilds it must be release 1.2's, or the edits would land on other cells.
 
-# The start is timed on its extracted wires, which the rewired pins then leave until the end is
-# extracted again: timing estimates those nets meanwhile.
-LAYPNR_ALLOW_eco1 := --allow STA-3192
-
 $(ECO1_DIR)/start.ok: $(BUILD)/hawkfish/final.def eco/release_1_2.sha256
 	mkdir -p $(ECO1_DIR)
 	sha256sum -c eco/release_1_2.sha256
 	touch $@
 
-$(ECO1_DIR)/final.odb: $(ECO1_DIR)/start.ok $(ECO1_CHANGED)/verdict.txt $(BUILD)/synth-hawkfish_eco1/netlist.v flow/hawkfish_eco1/eco1.tcl flow/hawkfish_eco1/setup.tcl \
-                      flow/hawkfish/setup.tcl $(FLOW_COMMON) constraints/hawkfish_func.sdc constraints/hawkfish_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
-	mkdir -p $(ECO1_DIR)/logs
-	FLOW_THREADS=$(THREADS) FLOW_SCRIPT=flow/hawkfish_eco1/eco1.tcl FLOW_CHECKS="$(STAGE_CHECKS_route)" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) $(LAYPNR_ALLOW_route) $(LAYPNR_ALLOW_eco1) -exit tools/layout_stage.tcl > $(ECO1_DIR)/logs/eco1.log 2>&1 \
-	  || (tail -30 $(ECO1_DIR)/logs/eco1.log; exit 1)
+$(eval $(call functional_eco_stage,$(ECO1_DIR),hawkfish_eco1,eco1,$(ECO1_DIR)/start.ok $(ECO1_CHANGED)/verdict.txt $(BUILD)/synth-hawkfish_eco1/netlist.v flow/hawkfish/setup.tcl))
 $(ECO1_DIR)/final.def: $(ECO1_DIR)/final.odb
 	test -s $@
 $(eval $(call stream_rule,hawkfish_eco1,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bin_slice.lef,$(BUILD)/bin_slice/final.gds $(SRAM_GDS)))
@@ -348,26 +339,9 @@ $(eval $(call stream_rule,hawkfish_eco1,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bi
 hawkfish_eco1: $(ECO1_DIR)/final.gds
 
 # Hand-off views of the ECO'd top, one corner a session, and its constraints as timed.
-define eco1_view_rule
-$(ECO1_DIR)/views/hawkfish_$(1).lib: $(ECO1_DIR)/final.def flow/hawkfish_eco1/views.tcl flow/hawkfish_eco1/setup.tcl flow/hawkfish/setup.tcl \
-                                     $(FLOW_COMMON) constraints/hawkfish_views.sdc tools/layout_stage.tcl
-	mkdir -p $(ECO1_DIR)/views $(ECO1_DIR)/logs
-	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(1) FLOW_SCRIPT=flow/hawkfish_eco1/views.tcl FLOW_CHECKS="" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) -exit tools/layout_stage.tcl > $(ECO1_DIR)/logs/views_$(1).log 2>&1 \
-	  || (tail -30 $(ECO1_DIR)/logs/views_$(1).log; exit 1)
-endef
-$(foreach corner,slow typ fast,$(eval $(call eco1_view_rule,$(corner))))
+$(foreach corner,slow typ fast,$(eval $(call functional_eco_view_rule,$(ECO1_DIR),hawkfish_eco1,$(corner))))
 $(ECO1_DIR)/views/hawkfish.lef: $(ECO1_DIR)/views/hawkfish_slow.lib
-
-define eco1_constraints_rule
-$(ECO1_DIR)/views/hawkfish_$(1).sdc: $(ECO1_DIR)/final.def flow/common/constraints.tcl flow/hawkfish_eco1/setup.tcl flow/hawkfish/setup.tcl $(FLOW_COMMON) \
-                                     constraints/hawkfish_$(1).sdc constraints/hawkfish_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
-	mkdir -p $(ECO1_DIR)/views $(ECO1_DIR)/logs
-	FLOW_THREADS=$(THREADS) FLOW_BLOCK=hawkfish FLOW_SETUP=hawkfish_eco1 FLOW_MODE=$(1) FLOW_CORNER=slow FLOW_SCRIPT=flow/common/constraints.tcl FLOW_CHECKS="" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) -exit tools/layout_stage.tcl > $(ECO1_DIR)/logs/constraints_$(1).log 2>&1 \
-	  || (tail -30 $(ECO1_DIR)/logs/constraints_$(1).log; exit 1)
-endef
-$(foreach mode,func shift,$(eval $(call eco1_constraints_rule,$(mode))))
+$(foreach mode,func shift,$(eval $(call functional_eco_constraints_rule,$(ECO1_DIR),hawkfish_eco1,$(mode))))
 
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice
