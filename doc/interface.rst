@@ -219,8 +219,8 @@ the kernels at edge n0 + 1, all at once, and sets ``STATUS.COMMIT_DONE`` and cle
 tables, from its first beat, and ``LINE_PERIOD`` sets its schedule from its line 1 on.
 ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy: a table or COMMIT write
 performed at the first ``clk_axi`` edge after the copy is refused, one performed at the second or
-later is accepted, and a read loaded at the second edge or later sees the bit low. A commit set after edge n0
-waits for the next accepted start of frame. A frame never mixes two settings.
+later is accepted, and a read loaded at the second edge or later sees the bit low. A commit set
+after edge n0 waits for the next accepted start of frame. A frame never mixes two settings.
 
 A core reset acts at the first ``clk_core`` edge after ``rst_core_n`` falls. Whether the copy is
 made, when ``COMMIT_PENDING`` falls and which tables the core runs depend only on that edge, never on

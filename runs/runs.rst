@@ -55,4 +55,5 @@ ECO 1, spare inverter     hawkfish   route (flow)    +1.804      0          +0.0
 ECO 1, spare NAND2        hawkfish   route (flow)    +1.804      0          +0.031      0         0      228,685       eco1.rst
 sign-off 1.3, ECO 1       hawkfish   sign-off PASS   +1.785      0          +0.028      0         0      228,685       eco1.rst
 flat 1.3, ECO'd top       both       GDS             +0.666      0          +0.014      -         -      -             eco1.rst
+release 1.3, --release    all three  sign-off PASS   +1.785      0          +0.028      0         0      -             release_1_3.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

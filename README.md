@@ -21,7 +21,9 @@ inside the commit handshake, whatever the phase of `clk_axi` (Commit), and the E
 cell added, removed, resized or moved. The frozen RTL, bench and scripts of release 1.2 still
 build the frozen top, and the change lives in `eco/` (RTL and bench patches) and
 `flow/hawkfish_eco1/` (runs/eco1.rst). The ECO'd top is the one for integration
-(doc/integration.rst). RELEASE_SENTENCE
+(doc/integration.rst). All three configurations ended in SIGNOFF PASS with `--release` (bin_slice 30
+checks, hawkfish 31, hawkfish_eco1 33) and every project check passed, on a clean
+`make signoff SIGNOFF_FLAGS=--release` of commit b01243a (runs/release_1_3.rst).
 
 Release 1.2 readied the block for late changes: spare cells at both levels, an ECO stage in every
 build (runs/late_changes.rst), and bench runs and proofs against the mutants that survived
@@ -31,7 +33,7 @@ build (runs/late_changes.rst), and bench runs and proofs against the mutants tha
 
 | | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
 |---|---|---|---|---|
-| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | RELEASE_COMMIT (frozen layouts of release 1.2, ECO'd top) |
+| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) |
 | what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset |
 | bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) |
 | hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) |
@@ -77,7 +79,7 @@ Release 1.3's own targets, from the record run of `make signoff SIGNOFF_FLAGS=--
 
 | target | release 1.3 | where |
 |---|---|---|
-| SIGNOFF PASS with `--release` at bin_slice, hawkfish and hawkfish_eco1 | RELEASE_RESULT | runs/release_1_3.rst |
+| SIGNOFF PASS with `--release` at bin_slice, hawkfish and hawkfish_eco1 | bin_slice 30 checks, hawkfish 31, hawkfish_eco1 33, all with `release: true` (commit b01243a) | runs/release_1_3.rst |
 | `[frozen]` with ports, pins, outline and base layers (metal only) | 0 changes in each | sign-off of hawkfish_eco1 |
 | cells added, removed, resized, moved: 0; nets rerouted at most 10 | 0, 0, 0, 0; 4 nets | sign-off goals of hawkfish_eco1 |
 | top slack held: setup at least +1.784 / +3.666 ns, hold at least +0.132 / +0.027 ns (slow / fast) | +1.785 / +3.667 ns, +0.133 / +0.028 ns | sign-off goals of hawkfish_eco1 |
