@@ -31,7 +31,9 @@ The rule and the patch were reviewed against the specification with 156 simulate
 AXI and combined resets on the patched and the frozen RTL. The review found no fault in the patched
 RTL. It confirmed that the frozen RTL fails in one case only: the copy edge on a ``clk_axi`` edge
 and a core reset acting at n0 + 2, after which the commit is copied a second time. It raised three
-findings, now cases E1 to E3 of the design review:
+findings, now cases E1 to E3 of the design review, and writing the bench run raised E4 (a write on
+the second ``clk_axi`` edge after a copy) and E5 (a read at the reset's first edge), both fixed in
+the text:
 
 * E1 (medium): no bench run covered the change (``commit_reset`` was named but not written), and
   the existing ``resets`` run passes on the frozen RTL.
@@ -49,10 +51,11 @@ to two ``clk_axi`` edges after ``COMMIT_PENDING`` falls, with the start of frame
 edge and between two, held for 1 to 4 edges, for 28 edges across the whole handshake, and during
 traffic. In the first cycle after each release it writes COMMIT and reads STATUS, and the next
 frames are compared with the model on the tables that the rule gives. On the patched sources the
-run takes 3.9 s, and all nine runs together 16 s (sign-off bench, 13 of 13 items).
+run takes 3 to 4 s, and the record run's bench gave 11.6 s for all nine runs (13 of 13 items).
 
 The fault case ``eco1_frozen_rtl`` runs the same bench on the frozen ``hf_config.sv``. It fails at
-the first case where the outcome depends on the phase:
+the first case where the outcome depends on the phase (lines of its log, two repeated errors left
+out):
 
 .. code-block:: text
 
