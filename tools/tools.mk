@@ -27,13 +27,14 @@ $(BUILD)/synth-%/files.f: designs/%.json
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-# design, extra Liberty files, black boxes, top module and constraints (default: the design's name)
+# design, extra Liberty files, black boxes, constraints (default: the design's name), top module
+# (default: the constraints' name)
 define synthesis_rules
 $(BUILD)/synth-$(1)/netlist.v: $(BUILD)/synth-$(1)/files.f $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null) \
                                constraints/$(or $(5),$(1))_func.sdc constraints/$(or $(5),$(1))_ports.sdc constraints/derates.sdc tools/synth.tcl $(2)
 	rm -rf $(BUILD)/synth-$(1)/stages
 	SYNTH_LIBS="$(SLOW_LIBS) $(2)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF) $(SRAM_LEFS) $(3)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(GATESYN) tools/synth.tcl $(or $(5),$(1)) $(BUILD)/synth-$(1)/files.f constraints/$(or $(5),$(1))_func.sdc $(BUILD)/synth-$(1) $(THREADS) "$(4)" \
+	$(GATESYN) tools/synth.tcl $(or $(6),$(5),$(1)) $(BUILD)/synth-$(1)/files.f constraints/$(or $(5),$(1))_func.sdc $(BUILD)/synth-$(1) $(THREADS) "$(4)" \
 	  > $(BUILD)/synth-$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/synth-$(1)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth-$(1)/synth.log
 endef
@@ -68,13 +69,20 @@ STAGE_CHECKS_cts := placement power_grid clocked timed
 STAGE_CHECKS_route := placement power_grid clocked timed routed route_violations antennas
 STAGE_CHECKS_eco := $(STAGE_CHECKS_route)
 
-# block, stage, script, inputs
+# SPEED GRADES
+# A grade other than the base one (125mhz) builds each level in a folder of its own, LEVEL_GRADE, from
+# the same scripts with the grade's constraint files. The scripts take the grade from FLOW_GRADE.
+level_name = $(1)$(if $(2),_$(2))
+grade_constraints = constraints/$(call level_name,$(1),$(2))_$(3).sdc $(if $(2),constraints/grade_$(2).sdc)
+
+# block, stage, script, inputs, grade (empty for the base grade)
 define layout_stage
-$(BUILD)/$(1)/$(2).odb: $(4) flow/$(1)/$(3).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_func.sdc constraints/$(1)_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
-	mkdir -p $(BUILD)/$(1)/logs
-	FLOW_THREADS=$(THREADS) FLOW_SCRIPT=flow/$(1)/$(3).tcl FLOW_CHECKS="$(STAGE_CHECKS_$(3))" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) $(LAYPNR_ALLOW_$(3)) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-	  || (tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+$(BUILD)/$(call level_name,$(1),$(5))/$(2).odb: $(4) flow/$(1)/$(3).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) \
+    $(call grade_constraints,$(1),$(5),func) constraints/$(call level_name,$(1),$(5))_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
+	mkdir -p $(BUILD)/$(call level_name,$(1),$(5))/logs
+	FLOW_THREADS=$(THREADS) FLOW_GRADE=$(5) FLOW_SCRIPT=flow/$(1)/$(3).tcl FLOW_CHECKS="$(STAGE_CHECKS_$(3))" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) $(LAYPNR_ALLOW_$(3)) -exit tools/layout_stage.tcl > $(BUILD)/$(call level_name,$(1),$(5))/logs/$(2).log 2>&1 \
+	  || (tail -30 $(BUILD)/$(call level_name,$(1),$(5))/logs/$(2).log; exit 1)
 endef
 
 # FUNCTIONAL ECO ON THE ROUTED TOP
@@ -112,22 +120,24 @@ $(1)/views/hawkfish_$(3).sdc: $(1)/final.def flow/common/constraints.tcl flow/$(
 	  || (tail -30 $(1)/logs/constraints_$(3).log; exit 1)
 endef
 
-# block, view script, corner
+# block, view script, corner, grade. The views keep the block's name.
 define view_rule
-$(BUILD)/$(1)/views/$(1)_$(3).lib: $(BUILD)/$(1)/final.def flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_views.sdc tools/layout_stage.tcl
-	mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
-	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_SCRIPT=flow/$(1)/$(2).tcl FLOW_CHECKS="" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
-	  || (tail -30 $(BUILD)/$(1)/logs/$(2)_$(3).log; exit 1)
+$(BUILD)/$(call level_name,$(1),$(4))/views/$(1)_$(3).lib: $(BUILD)/$(call level_name,$(1),$(4))/final.def flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) \
+    $(call grade_constraints,$(1),$(4),views) tools/layout_stage.tcl
+	mkdir -p $(BUILD)/$(call level_name,$(1),$(4))/views $(BUILD)/$(call level_name,$(1),$(4))/logs
+	FLOW_THREADS=$(THREADS) FLOW_GRADE=$(4) FLOW_CORNER=$(3) FLOW_SCRIPT=flow/$(1)/$(2).tcl FLOW_CHECKS="" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) -exit tools/layout_stage.tcl > $(BUILD)/$(call level_name,$(1),$(4))/logs/$(2)_$(3).log 2>&1 \
+	  || (tail -30 $(BUILD)/$(call level_name,$(1),$(4))/logs/$(2)_$(3).log; exit 1)
 endef
 
-# block, mode
+# block, mode, grade
 define constraints_rule
-$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.def flow/common/constraints.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
-	mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
-	FLOW_THREADS=$(THREADS) FLOW_BLOCK=$(1) FLOW_MODE=$(2) FLOW_CORNER=slow FLOW_SCRIPT=flow/common/constraints.tcl FLOW_CHECKS="" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) -exit tools/layout_stage.tcl > $(BUILD)/$(1)/logs/constraints_$(2).log 2>&1 \
-	  || (tail -30 $(BUILD)/$(1)/logs/constraints_$(2).log; exit 1)
+$(BUILD)/$(call level_name,$(1),$(3))/views/$(1)_$(2).sdc: $(BUILD)/$(call level_name,$(1),$(3))/final.def flow/common/constraints.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) \
+    $(call grade_constraints,$(1),$(3),$(2)) constraints/$(call level_name,$(1),$(3))_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
+	mkdir -p $(BUILD)/$(call level_name,$(1),$(3))/views $(BUILD)/$(call level_name,$(1),$(3))/logs
+	FLOW_THREADS=$(THREADS) FLOW_GRADE=$(3) FLOW_BLOCK=$(1) FLOW_MODE=$(2) FLOW_CORNER=slow FLOW_SCRIPT=flow/common/constraints.tcl FLOW_CHECKS="" \
+	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_$(1)) -exit tools/layout_stage.tcl > $(BUILD)/$(call level_name,$(1),$(3))/logs/constraints_$(2).log 2>&1 \
+	  || (tail -30 $(BUILD)/$(call level_name,$(1),$(3))/logs/constraints_$(2).log; exit 1)
 endef
 
 # block, database, fault script
