@@ -1,6 +1,10 @@
 set block bin_slice
-set build_dir build/bin_slice
-set sdc_file constraints/bin_slice_func.sdc
+# SPEED GRADE
+# A grade other than the base one has a level, a build folder and constraint files of its own.
+set grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? "_$::env(FLOW_GRADE)" : ""}]
+set level $block$grade
+set build_dir build/$level
+set sdc_file constraints/${level}_func.sdc
 set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/common/session.tcl
 source $flow_dir/common/floorplan.tcl
@@ -27,3 +31,11 @@ set macro_orientations {RM_IHPSG13_1P_512x64_c2_bm_bist R0}
 read_timing_views $corners $macro_libs
 
 set place_density 0.60
+
+# FILL ALLOWANCE
+# The 125 MHz grade's repair sees the capacitance that the metal fill adds, in fF per um: the strip's
+# figures of the fill estimate on release 1.4, and for the placement estimate 13% of the platform's
+# signal wire, the share that fill added to the strip's extracted wire there.
+if {$grade ne ""} {
+    set fill_capacitance {Metal2 0.0130 Metal3 0.0251 Metal4 0.0151 Metal5 0.0295 signal 0.023}
+}

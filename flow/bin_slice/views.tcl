@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-set sdc_file constraints/bin_slice_views.sdc
+set sdc_file constraints/${level}_views.sdc
 load_stage final
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final_[lindex $corners 0].spef

@@ -1,7 +1,7 @@
 # The ECO'd top takes its own setup, which points at its own build folder.
 source flow/[expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : $::env(FLOW_BLOCK)}]/setup.tcl
 
-set sdc_file constraints/$::env(FLOW_BLOCK)_$::env(FLOW_MODE).sdc
+set sdc_file constraints/${level}_$::env(FLOW_MODE).sdc
 set ::clock_tree_built 1
 load_stage final
 read_spef $build_dir/final_slow.spef

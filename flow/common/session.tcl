@@ -54,6 +54,21 @@ proc sram_views {masters} {
 # extracts them, so that repair sees the sign-off's slack.
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
+# The capacitance in pF per um that metal fill adds to a wire of the platform's line, from
+# fill_capacitance (fF per um by layer, and "signal" for the placement estimate's wires).
+proc fill_allowance {line} {
+    if {[regexp {^\s*set_layer_rc\s.*-layer\s+(\S+)} $line -> key]} {
+    } elseif {[regexp {^\s*set_wire_rc\s.*-signal} $line]} {
+        set key signal
+    } else {
+        return 0.0
+    }
+    if {![dict exists $::fill_capacitance $key]} {
+        return 0.0
+    }
+    expr {[dict get $::fill_capacitance $key] * 1e-3}
+}
+
 proc set_wire_values {} {
     set lines [split [read [set channel [open $::platform_dir/setRC.tcl]]] "\n"]
     close $channel
@@ -63,6 +78,9 @@ proc set_wire_values {} {
         foreach line $lines {
             if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
             if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+                if {[info exists ::fill_capacitance]} {
+                    set value [expr {$value + [fill_allowance $line]}]
+                }
                 set line "$head[expr {$value * $scale}]$tail"
             }
             if {$several} {

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_layout_views $macro_lefs
-read_verilog build/synth-hawkfish/netlist.v
+read_verilog build/synth-$level/netlist.v
 link_design $block
 read_sdc $sdc_file
 set_wire_values

@@ -1,6 +1,10 @@
 set block hawkfish
-set build_dir build/hawkfish
-set sdc_file constraints/hawkfish_func.sdc
+# SPEED GRADE
+# A grade other than the base one has a level, a build folder and constraint files of its own.
+set grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? "_$::env(FLOW_GRADE)" : ""}]
+set level $block$grade
+set build_dir build/$level
+set sdc_file constraints/${level}_func.sdc
 set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/common/session.tcl
 source $flow_dir/common/floorplan.tcl
@@ -23,7 +27,7 @@ if {[info exists ::env(FLOW_CORNER)]} {
 } else {
     set corners slow
 }
-set slice_views build/bin_slice/views
+set slice_views build/bin_slice$grade/views
 lassign [sram_views RM_IHPSG13_1P_512x16_c2_bm_bist] macro_lefs macro_libs
 lappend macro_lefs $slice_views/bin_slice.lef
 foreach corner {slow typ fast} {
@@ -33,3 +37,10 @@ set macro_orientations {RM_IHPSG13_1P_512x16_c2_bm_bist {R0 MX} bin_slice R0}
 read_timing_views $corners $macro_libs
 
 set place_density 0.60
+
+# FILL ALLOWANCE
+# As in the strip, from the top's figures of the fill estimate on release 1.4, and 20% of the
+# platform's signal wire for the placement estimate. TopMetal1 has no line of its own to add to.
+if {$grade ne ""} {
+    set fill_capacitance {Metal2 0.0279 Metal3 0.0344 Metal4 0.0316 Metal5 0.0153 signal 0.034}
+}
