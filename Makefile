@@ -85,6 +85,57 @@ $(eval $(call stream_rule,hawkfish,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bin_sli
 $(eval $(call fill_rule,hawkfish,hawkfish,,))
 hawkfish: $(BUILD)/hawkfish/final.gds
 
+# 125 MHZ GRADE
+# The same RTL, outline, pins and SRAMs at clk_core 8.0 ns, as a second implementation. Its strip is
+# laid out again, and its top is built from the RTL with ECO 1's patch on that strip's views. No
+# file of this grade enters a build of the base grade.
+GRADE_125 := 125mhz
+SLICE_125 := $(BUILD)/bin_slice_125mhz
+TOP_125 := $(BUILD)/hawkfish_125mhz
+
+$(eval $(call synthesis_rules,bin_slice_125mhz,,,,,bin_slice))
+$(BUILD)/synth-bin_slice_125mhz/netlist.v: constraints/grade_125mhz.sdc
+$(eval $(call layout_stage,bin_slice,1_floorplan,floorplan,$(BUILD)/synth-bin_slice_125mhz/netlist.v,$(GRADE_125)))
+$(eval $(call layout_stage,bin_slice,2_pdn,pdn,$(SLICE_125)/1_floorplan.odb,$(GRADE_125)))
+$(eval $(call layout_stage,bin_slice,3_scan,scan,$(SLICE_125)/2_pdn.odb,$(GRADE_125)))
+$(eval $(call layout_stage,bin_slice,4_global,global,$(SLICE_125)/3_scan.odb,$(GRADE_125)))
+$(eval $(call layout_stage,bin_slice,5_place,place,$(SLICE_125)/4_global.odb,$(GRADE_125)))
+$(eval $(call layout_stage,bin_slice,6_cts,cts,$(SLICE_125)/5_place.odb,$(GRADE_125)))
+$(eval $(call layout_stage,bin_slice,7_route,route,$(SLICE_125)/6_cts.odb,$(GRADE_125)))
+$(eval $(call layout_stage,bin_slice,8_eco,eco,$(SLICE_125)/7_route.odb,$(GRADE_125)))
+$(SLICE_125)/final.def: $(SLICE_125)/8_eco.odb
+	test -s $@
+$(eval $(call stream_rule,bin_slice_125mhz,$(SRAM_LEFS),$(SRAM_GDS)))
+$(eval $(call fill_rule,bin_slice_125mhz,bin_slice,-rd straps=$(TOP_125)/final.def,$(TOP_125)/final.def))
+$(foreach corner,slow typ fast,$(eval $(call view_rule,bin_slice,views,$(corner),$(GRADE_125))))
+$(SLICE_125)/views/bin_slice.lef: $(SLICE_125)/views/bin_slice_slow.lib
+SLICE_VIEWS_125 := $(foreach corner,slow typ fast,$(SLICE_125)/views/bin_slice_$(corner).lib) $(SLICE_125)/views/bin_slice.lef
+
+$(eval $(call synthesis_rules,hawkfish_125mhz,$(SLICE_125)/views/bin_slice_slow.lib,$(SLICE_125)/views/bin_slice.lef,bin_slice,,hawkfish))
+$(BUILD)/synth-hawkfish_125mhz/netlist.v: constraints/grade_125mhz.sdc constraints/hawkfish_ports.sdc
+$(eval $(call layout_stage,hawkfish,1_floorplan,floorplan,$(BUILD)/synth-hawkfish_125mhz/netlist.v $(SLICE_VIEWS_125),$(GRADE_125)))
+$(eval $(call layout_stage,hawkfish,2_pdn,pdn,$(TOP_125)/1_floorplan.odb,$(GRADE_125)))
+$(eval $(call layout_stage,hawkfish,3_scan,scan,$(TOP_125)/2_pdn.odb,$(GRADE_125)))
+$(eval $(call layout_stage,hawkfish,4_global,global,$(TOP_125)/3_scan.odb,$(GRADE_125)))
+$(eval $(call layout_stage,hawkfish,5_place,place,$(TOP_125)/4_global.odb,$(GRADE_125)))
+$(eval $(call layout_stage,hawkfish,6_cts,cts,$(TOP_125)/5_place.odb,$(GRADE_125)))
+$(eval $(call layout_stage,hawkfish,7_route,route,$(TOP_125)/6_cts.odb,$(GRADE_125)))
+$(eval $(call layout_stage,hawkfish,8_eco,eco,$(TOP_125)/7_route.odb,$(GRADE_125)))
+$(foreach stage,1_floorplan 2_pdn 3_scan 4_global 5_place 6_cts 7_route 8_eco,$(eval $(TOP_125)/$(stage).odb: constraints/hawkfish_ports.sdc))
+$(TOP_125)/final.def: $(TOP_125)/8_eco.odb
+	test -s $@
+$(eval $(call stream_rule,hawkfish_125mhz,$(SRAM_LEFS) $(SLICE_125)/views/bin_slice.lef,$(SLICE_125)/filled.gds $(SRAM_GDS)))
+$(eval $(call fill_rule,hawkfish_125mhz,hawkfish,,))
+$(foreach corner,slow typ fast,$(eval $(call view_rule,hawkfish,views,$(corner),$(GRADE_125))))
+$(TOP_125)/views/hawkfish.lef: $(TOP_125)/views/hawkfish_slow.lib
+$(foreach block,bin_slice hawkfish,$(foreach mode,func shift,$(eval $(call constraints_rule,$(block),$(mode),$(GRADE_125)))))
+$(TOP_125)/views/hawkfish_shift.sdc: constraints/hawkfish_shift.sdc
+
+.PHONY: bin_slice_125mhz hawkfish_125mhz grade-125mhz
+bin_slice_125mhz: $(SLICE_125)/final.gds
+hawkfish_125mhz: $(TOP_125)/final.gds
+grade-125mhz: $(SLICE_125)/filled.gds $(TOP_125)/filled.gds $(SLICE_VIEWS_125)
+
 # HAND-OFF VIEWS
 # The top's abstract and timing views, one corner a session, beside its GDS, netlist, SPEF and SDC.
 $(eval $(call view_rule,hawkfish,views,slow))

@@ -12,7 +12,7 @@ set_case_analysis 0 [get_ports test_mode]
 # DRIVERS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
-source [file join [file dirname [info script]] hawkfish_ports.sdc]
+source [file join [file dirname [info script]] hawkfish_125mhz_ports.sdc]
 
 # RESETS
 # Both resets assert at any time and are released through a synchronizer in their own domain.
