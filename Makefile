@@ -458,3 +458,4 @@ clean-layout:
 include tools/simulation.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/paths.mk
