@@ -509,3 +509,4 @@ clean-layout:
 include tools/simulation.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/paths.mk
