@@ -147,6 +147,7 @@ endef
 
 # Cells and SRAMs of one partition at synthesis, scaled by a factor, from the synthesis results.
 partition_area = $$(awk -v scale=$(1) '$$1 == "area" { print $$2 * scale }' $(BUILD)/synth-bin_slice/results.txt)
+partition_area_of = $$(awk -v scale=$(2) '$$1 == "area" { print $$2 * scale }' $(BUILD)/synth-$(1)/results.txt)
 
 # EQUIVALENCE
 EQCHECK ?= eqcheck
