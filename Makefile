@@ -131,10 +131,12 @@ $(TOP_125)/views/hawkfish.lef: $(TOP_125)/views/hawkfish_slow.lib
 $(foreach block,bin_slice hawkfish,$(foreach mode,func shift,$(eval $(call constraints_rule,$(block),$(mode),$(GRADE_125)))))
 $(TOP_125)/views/hawkfish_shift.sdc: constraints/hawkfish_shift.sdc
 
-.PHONY: bin_slice_125mhz hawkfish_125mhz grade-125mhz
+.PHONY: bin_slice_125mhz hawkfish_125mhz grade-125mhz grade-125mhz-views
 bin_slice_125mhz: $(SLICE_125)/final.gds
 hawkfish_125mhz: $(TOP_125)/final.gds
 grade-125mhz: $(SLICE_125)/filled.gds $(TOP_125)/filled.gds $(SLICE_VIEWS_125)
+grade-125mhz-views: $(foreach corner,slow typ fast,$(TOP_125)/views/hawkfish_$(corner).lib) $(TOP_125)/views/hawkfish.lef \
+                    $(foreach block,bin_slice hawkfish,$(foreach mode,func shift,$(BUILD)/$(block)_125mhz/views/$(block)_$(mode).sdc))
 
 # HAND-OFF VIEWS
 # The top's abstract and timing views, one corner a session, beside its GDS, netlist, SPEF and SDC.
@@ -275,24 +277,43 @@ check-floorplan-top-fault: $(BUILD)/hawkfish/1_floorplan.odb
 	grep -q 'channel of 42.68 um' $(BUILD)/checks/floorplan_fault_top.log
 	grep -q 'flat starting utilization .* is not within' $(BUILD)/checks/floorplan_fault_top.log
 
+# The 125 MHz grade's strip at global placement and its top at the floorplan, with the same targets.
+.PHONY: check-floorplan-125mhz check-floorplan-placed-125mhz
+check-floorplan-125mhz: $(SLICE_125)/4_global.odb
+	$(call run_check,bin_slice,$(SLICE_125)/4_global.odb)
+
+check-floorplan-placed-125mhz: $(SLICE_125)/5_place.odb $(TOP_125)/5_place.odb $(TOP_125)/1_floorplan.odb $(TOP_125)/4_global.odb
+	CHECK_SPARES=1 $(call run_check,bin_slice,$(SLICE_125)/5_place.odb)
+	CHECK_SPARES=1 $(call run_check,hawkfish,$(TOP_125)/5_place.odb)
+	$(call run_check,hawkfish,$(TOP_125)/1_floorplan.odb,,$(call partition_area_of,bin_slice_125mhz,1.0),floorplan)
+	$(call run_check,hawkfish,$(TOP_125)/4_global.odb,,,placed)
+
 # CONTINUOUS INTEGRATION
-ci-flow: $(BUILD)/bin_slice/4_global.odb check-floorplan check-floorplan-top check-floorplan-top-fault equivalence
+ci-flow: $(BUILD)/bin_slice/4_global.odb check-floorplan check-floorplan-top check-floorplan-top-fault equivalence \
+         $(SLICE_125)/4_global.odb check-floorplan-125mhz
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-signoff ci-early signoff
-ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault ci-early
+ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault ci-early ci-early-125mhz
 
 ci-signoff: eco1-sources
 	$(SIGNOFF) run signoff/hawkfish.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bin_slice
 	$(SIGNOFF) run signoff/hawkfish_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish_eco1
+	$(SIGNOFF) run signoff/bin_slice_125mhz.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bin_slice_125mhz
+	$(SIGNOFF) run signoff/hawkfish_125mhz.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish_125mhz
 
 # The strip is judged on its placed DEF, the top on its synthesized netlist.
 ci-early: $(BUILD)/bin_slice/4_global.odb $(BUILD)/synth-hawkfish/netlist.v $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/bin_slice.toml --early $(BUILD)/bin_slice/4_global.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bin_slice
 	$(SIGNOFF) run signoff/hawkfish.toml --early $(BUILD)/synth-hawkfish/netlist.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-hawkfish
+
+.PHONY: ci-early-125mhz
+ci-early-125mhz: $(SLICE_125)/4_global.odb $(BUILD)/synth-hawkfish_125mhz/netlist.v $(SLICE_VIEWS_125)
+	$(SIGNOFF) run signoff/bin_slice_125mhz.toml --early $(SLICE_125)/4_global.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bin_slice_125mhz
+	$(SIGNOFF) run signoff/hawkfish_125mhz.toml --early $(BUILD)/synth-hawkfish_125mhz/netlist.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-hawkfish_125mhz
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each, then the project's own checks.
@@ -302,14 +323,26 @@ FILLED := $(foreach block,bin_slice hawkfish hawkfish_eco1,$(BUILD)/$(block)/fil
 .PHONY: fill
 fill: $(FILLED)
 
-signoff: bin_slice views hawkfish hawkfish_eco1 eco1-views fill
-	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/hawkfish_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# The two grades' sign-off runs go side by side, seven cores each.
+SIGNOFF_PAIR_CORES ?= 7
+
+.PHONY: signoff-base signoff-125mhz
+signoff: bin_slice views hawkfish hawkfish_eco1 eco1-views fill grade-125mhz grade-125mhz-views
+	$(MAKE) -j2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-base signoff-125mhz
 	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault \
 	  cell-budget cell-budget-fault spare-report spare-report-fault scan-offchain-fault survivor-proofs records \
 	  fill-timing fill-timing-fault
 	$(MAKE) eco1-checks
+	$(MAKE) grade-125mhz-checks
+
+signoff-base:
+	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/hawkfish_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-125mhz:
+	$(SIGNOFF) run signoff/bin_slice_125mhz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/hawkfish_125mhz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The project's checks on the ECO'd top, which is the one handed off.
 ECO1_CHECKS := TOP_DESIGN=hawkfish_eco1 TOP_DIR=hawkfish_eco1 CHECK_SUFFIX=-eco1

@@ -1,0 +1,139 @@
+include = "signoff/hawkfish_125mhz.limits.toml"
+design = "designs/hawkfish_125mhz.json"
+# clk_axi is clk_core divided by two outside the block, with rising edges aligned.
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/synth-hawkfish_125mhz/netlist.v"
+def = "build/hawkfish_125mhz/final.def"
+gds = "build/hawkfish_125mhz/filled.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hawkfish_125mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hawkfish_125mhz_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The 125 MHz strip, judged by its own run.
+[[macro]]
+name = "bin_slice"
+lef = "build/bin_slice_125mhz/views/bin_slice.lef"
+gds = "build/bin_slice_125mhz/filled.gds"
+lib = { slow = "build/bin_slice_125mhz/views/bin_slice_slow.lib", typical = "build/bin_slice_125mhz/views/bin_slice_typ.lib", fast = "build/bin_slice_125mhz/views/bin_slice_fast.lib" }
+report = "build/signoff/bin_slice_125mhz/report.json"
+
+# PORT BUDGETS
+# The core chains leave the slices at their east edges and cross to the south pins in
+# functional mode, where the scan flip-flops still check their scan inputs.
+[[timing.port]]
+name = "scan_in[11]"
+modes = ["func"]
+input_ns = [0.0, 9.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[11]"
+modes = ["func"]
+output_ns = [0.0, 9.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Functional budgets held in shift mode too
+[[timing.port]]
+name = "hist_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "hist_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 9.5]
+output_ns = [0.0, 9.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 9.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched by the layout flow"
+
+# The kit's extra DRC rules run on one core and take over an hour on this die; they are left out
+# as at a release of a design of over 10,000 cells. The GDS carries the fill, so the kit's density
+# rules are judged.
+[decks]
+extra_rules = false
+density = true
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the core domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_axi_reset.stages"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the AXI domain's two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is 32 bits wide, so the byte address bits below the word are ignored"
+
+# POWER
+# The base grade's 59.0 mW at the workload, scaled by 125 / 115.2.
+[[goal]]
+figure = "power_mw"
+max = 64.0
+
+# FAULTS
+# The top takes ECO 1's fix in its logic: the bench run of the fix must fail on the frozen RTL.
+[[fault]]
+patch = "tests/faults/eco1_frozen_rtl.patch"
+build = "make eco1-sources"
+fails = "bench:run/test=commit_reset"
