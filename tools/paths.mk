@@ -1,10 +1,12 @@
 # PATH CLASSES AT 8.0 NS
-# The released strip and top timed with the 125 MHz grade's constraints, without fill and with the
-# fill estimate: the strip alone, the top alone on the strip's views, and both flat. The layouts,
-# parasitics and views are only tested here, never made, so that a release's build folder can be
-# read without a rebuild. Run with -j2 THREADS=4 to keep two sessions of four threads.
+# A strip and top timed with the 125 MHz grade's constraints, without fill and with the fill
+# estimate: the strip alone, the top alone on the strip's views, and both flat. By default these are
+# the base grade's strip and ECO'd top; PATHS_SLICE, PATHS_TOP and PATHS_FILL name the 125 MHz
+# grade's. The layouts, parasitics and views are only tested here, never made, so that a release's
+# build folder can be read without a rebuild. Run with -j2 THREADS=4 to keep two sessions of four threads.
 PATHS_DIR ?= $(BUILD)/path-classes
 PATHS_TOP ?= hawkfish_eco1
+PATHS_SLICE ?= bin_slice
 PATHS_FILL ?= $(BUILD)/fill-timing/fill
 PATHS_SCRIPTS := scripts/path_classes.tcl flow/common/session.tcl
 PATHS_SDC_bin_slice := constraints/bin_slice_125mhz_func.sdc
@@ -20,24 +22,24 @@ PATHS_SLACK_flat := 1.5
 # case, record folder, level folder, corner, SPEF, SDC, strip views, strip SPEF (flat only), setup slack listed
 define path_classes_rule
 $(PATHS_DIR)/$(1)/$(2)/$(4).txt: $(PATHS_SCRIPTS) $(PATHS_SDC_FILES)
-	$(if $(8),test -s $(BUILD)/bin_slice/final.v && test -s $(BUILD)/$(3)/final.v,test -s $(BUILD)/$(3)/final.odb)
+	$(if $(8),test -s $(BUILD)/$(PATHS_SLICE)/final.v && test -s $(BUILD)/$(3)/final.v,test -s $(BUILD)/$(3)/final.odb)
 	test -s $(5)
 	$(if $(7),test -s $(7)/bin_slice_$(4).lib)
 	$(if $(8),test -s $(8))
 	mkdir -p $$(@D)
 	FLOW_THREADS=$(THREADS) PATHS_BUILD=$(BUILD) PATHS_LEVEL=$(3) PATHS_CORNER=$(4) PATHS_SPEF=$(5) PATHS_SDC=$(6) \
-	  PATHS_SLICE_VIEWS=$(7) PATHS_FLAT=$(if $(8),1) PATHS_SLICE_SPEF=$(8) PATHS_COUNT=4000 \
+	  PATHS_SLICE_VIEWS=$(7) PATHS_FLAT=$(if $(8),1) PATHS_SLICE_DIR=$(PATHS_SLICE) PATHS_SLICE_SPEF=$(8) PATHS_COUNT=4000 \
 	  PATHS_SLACK_MAX=$(if $(filter fast,$(4)),,$(9)) PATHS_RECORD=$$@ \
 	  $(LAYPNR) -exit scripts/path_classes.tcl > $$(basename $$@).log 2>&1 || (tail -20 $$(basename $$@).log; exit 1)
 endef
 
 # corner
 define path_classes_corner
-$(eval $(call path_classes_rule,no-fill,bin_slice,bin_slice,$(1),$(BUILD)/bin_slice/final_$(1).spef,$(PATHS_SDC_bin_slice),,,$(PATHS_SLACK_bin_slice)))
-$(eval $(call path_classes_rule,fill,bin_slice,bin_slice,$(1),$(PATHS_FILL)/bin_slice/bin_slice_$(1).spef,$(PATHS_SDC_bin_slice),,,$(PATHS_SLACK_bin_slice)))
-$(eval $(call path_classes_rule,no-fill,$(PATHS_TOP),$(PATHS_TOP),$(1),$(BUILD)/$(PATHS_TOP)/final_$(1).spef,$(PATHS_SDC_top),$(BUILD)/bin_slice/views,,$(PATHS_SLACK_top)))
+$(eval $(call path_classes_rule,no-fill,bin_slice,$(PATHS_SLICE),$(1),$(BUILD)/$(PATHS_SLICE)/final_$(1).spef,$(PATHS_SDC_bin_slice),,,$(PATHS_SLACK_bin_slice)))
+$(eval $(call path_classes_rule,fill,bin_slice,$(PATHS_SLICE),$(1),$(PATHS_FILL)/bin_slice/bin_slice_$(1).spef,$(PATHS_SDC_bin_slice),,,$(PATHS_SLACK_bin_slice)))
+$(eval $(call path_classes_rule,no-fill,$(PATHS_TOP),$(PATHS_TOP),$(1),$(BUILD)/$(PATHS_TOP)/final_$(1).spef,$(PATHS_SDC_top),$(BUILD)/$(PATHS_SLICE)/views,,$(PATHS_SLACK_top)))
 $(eval $(call path_classes_rule,fill,$(PATHS_TOP),$(PATHS_TOP),$(1),$(PATHS_FILL)/$(PATHS_TOP)/hawkfish_$(1).spef,$(PATHS_SDC_top),$(PATHS_FILL)/views,,$(PATHS_SLACK_top)))
-$(eval $(call path_classes_rule,no-fill,flat,$(PATHS_TOP),$(1),$(BUILD)/$(PATHS_TOP)/final_$(1).spef,$(PATHS_SDC_top),,$(BUILD)/bin_slice/final_$(1).spef,$(PATHS_SLACK_flat)))
+$(eval $(call path_classes_rule,no-fill,flat,$(PATHS_TOP),$(1),$(BUILD)/$(PATHS_TOP)/final_$(1).spef,$(PATHS_SDC_top),,$(BUILD)/$(PATHS_SLICE)/final_$(1).spef,$(PATHS_SLACK_flat)))
 $(eval $(call path_classes_rule,fill,flat,$(PATHS_TOP),$(1),$(PATHS_FILL)/$(PATHS_TOP)/hawkfish_$(1).spef,$(PATHS_SDC_top),,$(PATHS_FILL)/bin_slice/bin_slice_$(1).spef,$(PATHS_SLACK_flat)))
 endef
 $(foreach corner,slow fast,$(eval $(call path_classes_corner,$(corner))))
