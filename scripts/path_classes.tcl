@@ -17,7 +17,7 @@ proc ns {seconds} {
 # VIEWS AND DESIGN
 # A top is timed either alone, with the strip's timing views from the folder given, or flat with the
 # strip's netlist and parasitics in each of its four places.
-if {$level eq "bin_slice"} {
+if {[string match bin_slice* $level]} {
     lassign [sram_views RM_IHPSG13_1P_512x64_c2_bm_bist] macro_lefs macro_libs
 } elseif {$flat} {
     lassign [sram_views {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}] macro_lefs macro_libs
@@ -27,7 +27,7 @@ if {$level eq "bin_slice"} {
 }
 read_timing_views $corners $macro_libs
 if {$flat} {
-    read_verilog $build_dir/bin_slice/final.v
+    read_verilog $build_dir/[setting PATHS_SLICE_DIR bin_slice]/final.v
     read_verilog $build_dir/$level/final.v
     if {![link_design -hier -no_black_boxes hawkfish]} {
         error "path classes: a cell of the netlists is in no Liberty file"
