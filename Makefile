@@ -225,7 +225,7 @@ runs/hawkfish_eco1_change.png: $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.def scrip
 runs/bin_slice_fill.png: $(BUILD)/bin_slice/filled.gds scripts/fill_picture.py
 	klayout -zz -r scripts/fill_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=600 \
 	  -rd span=60 -rd show="30/0 30/22 1/0 1/22"
-pictures: runs/bin_slice_fill.png runs/hawkfish_eco1_change.png runs/bin_slice_layout.png runs/hawkfish_layout.png runs/bin_slice_spares.png runs/hawkfish_spares.png
+pictures: runs/bin_slice_125mhz_layout.png runs/bin_slice_fill.png runs/hawkfish_eco1_change.png runs/bin_slice_layout.png runs/hawkfish_layout.png runs/bin_slice_spares.png runs/hawkfish_spares.png
 
 # EQUIVALENCE
 $(eval $(call equivalence_rules,bin_slice,$(BUILD)/bin_slice/4_global.v,clk))

@@ -8,7 +8,9 @@ clock gating that saves power was reviewed against the plan with its new Clock g
 and added cases G1 to G7. The rule for a core reset inside the commit handshake and its RTL patch
 (functional ECO 1) were reviewed against the interface specification and the patch, with cases
 simulated on the patched and the frozen RTL, and added cases E1 to E3. Writing the ECO's bench run
-from the specification added E4 and E5. Each finding below names the
+from the specification added E4 and E5. The 125 MHz grade in the plan (Speed grades) was read
+against the statement of work and the built figures, for budgets, limits and mode changes, and
+added cases SG1 to SG4. Each finding below names the
 failing case, the fix that went into the specification (doc/plan.rst, doc/interface.rst) and the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``); run records
 are in runs/.
@@ -232,3 +234,23 @@ are in runs/.
      - Resets said that reads of the core's status bits return their reset values from the first ``clk_core`` edge after ``rst_core_n`` falls, but a read loaded at that edge returns the values from before it.
      - Resets says that a read loaded after that edge returns the reset values.
      - Bench ``resets`` (expects the old value at that edge), ``commit_reset``.
+   * - SG1
+     - high
+     - One strip database for both grades: the top's synthesis reads the strip's slow view and its tree builder balances to the view's internal latency, so a new strip changes the frozen top's DEF, fails make's check against release 1.2, and puts new front-end layers under ECO 1, which neither the frozen placement check nor the front-end comparison would see, since both tops would hold the new strip.
+     - Two implementations. The base grade (``bin_slice``, ``hawkfish``, ``hawkfish_eco1``) stays release 1.4's bit for bit; the 125 MHz grade has its own levels and build folders, and its top is a new mask set built from the RTL with ECO 1's patch.
+     - make's sha256 check of the frozen top and the base grade's three sign-offs in the clean release run; the base DEFs compared with release 1.4's (run record of the speed grade).
+   * - SG2
+     - medium
+     - Hold closure and cell budgets are not shared: the base grade has 143 of 150 delay cells and 104,278 of 104,560 placed cells, and a new strip counts four times, so two more delay cells a strip give 151.
+     - The 125 MHz strip's tree and hold repair are its own; the grade has its own budgets, at most 150 delay cells and 106,650 placed cells spares apart.
+     - make's cell budget of the 125 MHz grade, from its two sign-off runs.
+   * - SG3
+     - medium
+     - The frozen top's tree is matched to the strip's internal latency (2.20 / 0.98 ns at the strip's registers, slow / fast), so a new strip moves every boundary hold path of the frozen top, which may not add a cell, and flat hold at +0.014 ns would fall below the ECO's held goals.
+     - Removed by SG1: the base grade keeps its strip, and the 125 MHz top builds its own tree on the 125 MHz strip's views.
+     - Flat timing of both grades in all four placements at both corners.
+   * - SG4
+     - low
+     - A top SDC that changed only ``create_clock`` would keep ``set_max_delay 8.68`` on the reset ports and still pass, and a top ``[[macro]] bin_slice`` without a ``report`` key would let the 125 MHz top's levels check read the base strip's run.
+     - The limits of ``hawkfish_125mhz`` hold the reset bound at 8.0 ns, its SDC takes the bound from the grade's period, and its strip entry names the 125 MHz strip's run as its report.
+     - Sign-off sdc and levels checks of ``hawkfish_125mhz``.

@@ -798,3 +798,104 @@ top's, before the corner factor, against 320 pF and 124 pF of extracted wire at 
 The strip's slow setup loses 0.49 ns, on the paths whose long Metal5 nets are driven by small cells.
 Its Metal5 wires take 0.030 fF/um more (34% of the layer's 0.086), over half of it from TopMetal1
 fill above them.
+
+Speed grades
+------------
+
+The block has two speed grades. The base grade runs clk_core at 8.68 ns (115.2 MHz) and is the one
+of releases 1.0 to 1.4. The 125 MHz grade runs clk_core at 8.0 ns and clk_axi at 16.0 ns, for a
+front end that forwards 125 MHz. It has the same RTL, outline, pin positions, SRAMs and line of
+2,400 cycles (19.2 us), and the same latency in cycles. It is a second implementation with its
+own masks: its strip is laid out again (``bin_slice_125mhz``), and its top (``hawkfish_125mhz``) is
+built from the RTL with ECO 1's patch on that strip's views. The base grade is not touched, since
+the top's synthesis and tree builder read the strip's views and a new strip would change the
+frozen top and its ECO.
+
+==========================================  ===================  ===================
+item                                        base grade           125 MHz grade
+==========================================  ===================  ===================
+clk_core, clk_axi                           8.68, 17.36 ns       8.0, 16.0 ns
+shift                                       40 ns                40 ns
+uncertainty, setup / hold                   0.26 / 0.05 ns       0.26 / 0.05 ns
+core data window                            8.42 ns              7.74 ns
+AXI port paths inside the block             7.60 ns              6.24 ns
+reset ports, ``set_max_delay``              8.68 ns              8.0 ns
+top port delays                             as in Budgets        the same in ns
+delay cells, placed cells (spares apart)    150, 104,560         150, 106,650
+power at the workload, strip / in all       13.3 / 59.0 mW       14.4 / 64.0 mW
+==========================================  ===================  ===================
+
+The grade's period is set once, in ``constraints/grade_125mhz.sdc``, and read by each of its
+constraint files (``LEVEL_125mhz_MODE.sdc``). The layout scripts are those of the base grade and take
+the grade from ``FLOW_GRADE``, which names the level's build folder, netlist and constraint files.
+The 125 MHz cell budget is 2% over the base grade's, for repair at the faster clock. Its power
+goals are the base grade's scaled by 125 / 115.2.
+
+Paths of release 1.4 at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We first timed the released strip and ECO'd top with the grade's constraints, without fill and with
+the fill estimate (``make path-classes`` on release 1.4's build, setup at the slow corner, hold at
+the fast one, the strip's ports with the budgets derived below). Each endpoint was given the first
+class that its path fits: SRAM read, SRAM input, the halo shift into lane stage C
+(``u_kernel.halo_shift`` to a lane's ``corrected`` register), a strip boundary, a port, a clock
+crossing, scan data, and last a long net behind a small driver (a drive 1 or 2 cell with over
+40 fF of wire, about 160 um, or over 400 um of route).
+
+==============================  ==============  ================  ==================================================
+class, level                    no fill (ns)    fill (ns)         cause
+==============================  ==============  ================  ==================================================
+halo shift to stage C, strip    -0.014, 1 end   -0.506, 47 ends   an inv_1 and a nand2_2 each drive about 200 fF
+                                                                  over 720 um, 2.6 ns of the path
+long net, small driver, strip   +0.027          -0.428, 16 ends   window, kernel and bin index registers feed the
+                                                                  lanes through buf_1 and or2_1 on 0.7 to 1.1 mm
+SRAM read, strip                +0.189          +0.033            read registers 0.7 to 0.9 mm from the SRAM pins
+                                                                  behind two buf_1
+reset port, strip               +0.600          +0.468            ``rst_n`` spread by chains of about 14 repair
+                                                                  buffers, 3.0 ns inside the strip
+output port, strip              +1.798          +1.508            out_bins register to port over 1.3 mm
+SRAM read, top                  +1.124          +1.063            seed SRAM clock to output 6.5 ns, one buf_1
+strip boundary, top             +1.363          +1.119            core reset to strip 3 through 14 repair buffers
+clk_axi to clk_core, top        +1.370          +1.244            ``u_regs.commit_pending`` into the seed count
+==============================  ==============  ================  ==================================================
+
+Flat timing gives the strip's figures in all four places, and the strip boundary at +1.151 ns
+(+0.901 with fill). No hold endpoint is negative in any run at 8.0 ns: the worst is +0.030 ns on
+``hist_in_data[95]``, flat at the fast corner. The top has over 1 ns at 8.0 ns. The strip misses
+only with fill, and almost every miss is a long wire behind a small cell, which the base strip's
+repair priced without the fill's capacitance.
+
+Plan by class
+~~~~~~~~~~~~~
+
+* Long nets behind small drivers, and the halo shift among them: repair in the 125 MHz grade sees
+  the fill's capacitance. Each routing layer's capacitance takes the fill estimate's addition for
+  the strip on release 1.4 (Metal2 0.0130, Metal3 0.0251, Metal4 0.0151 and Metal5 0.0295 fF/um;
+  at the top 0.0279, 0.0344, 0.0316 and 0.0153), and the placement estimate's wire 13% more (20% at
+  the top), the share that fill added to the extracted wire. Drivers are then sized for their wire
+  as repair places them. The halo shift registers stay in the lanes' region with stage C.
+* SRAM reads: the SRAM clocks stay 1.0 ns early in the strip and 0.8 ns at the top.
+* Ports: the strip's budgets are derived again for the 7.74 ns window (below).
+* AXI-to-core copies keep one core period, as in the base grade.
+
+Port budgets of the 125 MHz strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is the top's share of the 7.74 ns window from the mean clock arrival, and the strip has
+the rest. The needs below are the worst of the four strips, with the fill estimate, from release
+1.4 at 8.0 ns. The leftover is shared about evenly between the two sides.
+
+=====================  ===========  ==========  ============  ===================
+strip port             strip needs  top needs   budget (top)  margin top / strip
+=====================  ===========  ==========  ============  ===================
+data inputs            1.74 ns      3.78 ns     4.8 ns        1.02 / 1.20 ns
+``rst_n``              3.17 ns      3.69 ns     4.1 ns        0.41 / 0.47 ns
+outputs                3.23 ns      1.69 ns     3.0 ns        1.31 / 1.51 ns
+``scan_in`` in func    0.84 ns      5.40 ns     6.1 ns        0.70 / 0.80 ns
+``scan_out`` in func   1.15 ns      4.43 ns     5.5 ns        1.07 / 1.09 ns
+=====================  ===========  ==========  ============  ===================
+
+The top's needs of ``scan_in`` and ``scan_out`` include its own port delays, since the chains come
+from the south pins. The base grade's strip gave the scan ports the data budgets, which at 7.74 ns
+the top could not meet. The 125 MHz top's flat timing then checks the split in all four places
+(see the run record of the speed grade).
