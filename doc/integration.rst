@@ -6,6 +6,10 @@ These notes are for the chip team that places Hawkfish-FLS. The block is one har
 ports, registers and reset behaviour are in the interface specification, and its floorplan and
 clocking in the design plan.
 
+The block comes in two speed grades with the same outline, pins and function: the base grade at
+115.2 MHz and the 125 MHz grade. Each is a mask set of its own, and the chip takes one of them in
+the same place.
+
 Hand-off views
 --------------
 
@@ -18,6 +22,12 @@ checkout and gathers the strip's set in ``build/handoff/bin_slice`` and the ECO'
 handoff-frozen`` gives release 1.2's top in ``build/handoff/hawkfish`` instead, which must not be
 taken for the chip. Each folder has a ``MANIFEST`` with the commit that built it and a checksum of
 every file. Nothing here is committed.
+
+The 125 MHz grade's set comes from ``make handoff-125mhz``, in ``build/handoff/bin_slice_125mhz``
+and ``build/handoff/hawkfish_125mhz``, with the same file names. Its top is built from the RTL
+with ECO 1's fix in its logic, so it needs no spare in use. Its abstract has the outline, pin
+names, layers and shapes of the ECO'd base top's (``make lef-compare-125mhz``), and its views and
+constraints are those of 8.0 ns. The two sets must not be mixed: each top holds its own strip.
 
 ================  ==========================================  =============================================
 view              file                                        notes
@@ -46,8 +56,9 @@ each abstract with the routed DEF.
 Clocks
 ------
 
-* ``clk_core`` enters on the west edge at 115.2 MHz. ``clk_axi`` enters on the south edge and must
-  be ``clk_core`` divided by two outside the block, with rising edges aligned at the block's pins.
+* ``clk_core`` enters on the west edge at 115.2 MHz (8.68 ns), or 125 MHz (8.0 ns) in the 125 MHz
+  grade. ``clk_axi`` enters on the south edge and must be ``clk_core`` divided by two outside the
+  block, with rising edges aligned at the block's pins.
   The block times the two clocks together, with no exception between them.
 * The clock ports may be skewed within the hold slack of the crossings. On the release 1.1 layout
   (``make flat-timing``) the worst hold slack from ``clk_axi`` to ``clk_core`` registers is
@@ -57,7 +68,11 @@ Clocks
 * Port budgets count from the mean clock arrival at the block's registers. The block's own trees
   have a mean insertion delay of about 2.3 ns at the slow corner and 0.95 ns at the fast one
   (clk_core, release 1.1 sign-off).
-* In shift mode both clocks run at 25 MHz.
+* In the 125 MHz grade (``make flat-timing`` of that grade) the worst hold slack from ``clk_axi``
+  to ``clk_core`` registers is 0.179 ns and from ``clk_core`` to ``clk_axi`` registers 0.059 ns,
+  both at the fast corner, so ``clk_axi`` may arrive up to 0.05 ns later or 0.17 ns earlier than
+  ``clk_core``.
+* In shift mode both clocks run at 25 MHz in both grades.
 
 Resets
 ------
@@ -66,7 +81,8 @@ Resets
   inside the block through two-flop synchronizers. The chip must hold each low for at least two
   edges of its clock. A reset of one domain alone has the outcome that the interface
   specification gives.
-* The reset ports have no hold check and must reach the synchronizers within one core period.
+* The reset ports have no hold check and must reach the synchronizers within one core period
+  (8.68 ns, or 8.0 ns in the 125 MHz grade).
 
 Scan
 ----
@@ -151,17 +167,20 @@ Port budgets
 
 Input delays count from the outside launch to the port, output delays from the port to the
 outside capture, both from the mean register clock arrival of the port's clock. Every minimum
-delay is 0.
+delay is 0. The top's port delays are the same in ns in both grades. The strip's budgets differ,
+since the 125 MHz grade's strip has a window of 7.74 ns.
 
-=====================================  ==========  ========  ===========
-ports                                  clock       input     output
-=====================================  ==========  ========  ===========
-``hist_in_*``                          clk_core    3.5 ns
-``hist_out_*``                         clk_core              4.3 ns
-``s_axi_*``, ``irq``                   clk_axi     9.5 ns    9.5 ns
-``scan_in``, ``scan_out`` 0 to 10      clk_core    3.5 ns    3.0 ns
-``scan_in[11]``, ``scan_out[11]``      clk_axi     9.5 ns    9.5 ns
-``bin_slice`` data inputs              clk         4.8 ns
-``bin_slice`` ``rst_n``                clk         3.5 ns
-``bin_slice`` outputs                  clk                   4.6 ns
-=====================================  ==========  ========  ===========
+======================================  ==========  ========  ========  ==============
+ports                                   clock       input     output    125 MHz grade
+======================================  ==========  ========  ========  ==============
+``hist_in_*``                           clk_core    3.5 ns              the same
+``hist_out_*``                          clk_core              4.3 ns    the same
+``s_axi_*``, ``irq``                    clk_axi     9.5 ns    9.5 ns    the same
+``scan_in``, ``scan_out`` 0 to 10       clk_core    3.5 ns    3.0 ns    the same
+``scan_in[11]``, ``scan_out[11]``       clk_axi     9.5 ns    9.5 ns    the same
+``bin_slice`` data inputs               clk         4.8 ns              4.8 ns
+``bin_slice`` ``rst_n``                 clk         3.5 ns              4.1 ns
+``bin_slice`` outputs                   clk                   4.6 ns    3.0 ns
+``bin_slice`` ``scan_in`` in func       clk         4.8 ns              6.1 ns
+``bin_slice`` ``scan_out`` in func      clk                   4.6 ns    5.5 ns
+======================================  ==========  ========  ========  ==============

@@ -13,6 +13,20 @@ bin_slice,setup_slack_ns,0.647165
 bin_slice,synth_cells,20172
 bin_slice,timed_endpoints,12802
 bin_slice,wire_length_um,1.86585e+06
+bin_slice_125mhz,bench_cycles_per_pixel,8
+bin_slice_125mhz,bench_latency_cycles,34
+bin_slice_125mhz,cell_area_um2,387037
+bin_slice_125mhz,core_area_um2,1.2208e+06
+bin_slice_125mhz,die_area_um2,1.25874e+06
+bin_slice_125mhz,excepted_endpoints,0
+bin_slice_125mhz,exceptions,4
+bin_slice_125mhz,hold_slack_ns,0.044585
+bin_slice_125mhz,period_ns,8
+bin_slice_125mhz,power_mw,11.3784
+bin_slice_125mhz,setup_slack_ns,0.425262
+bin_slice_125mhz,synth_cells,20276
+bin_slice_125mhz,timed_endpoints,12802
+bin_slice_125mhz,wire_length_um,1.85125e+06
 hawkfish,bench_cycles_per_pixel,8
 hawkfish,bench_latency_cycles,34
 hawkfish,cell_area_um2,228685
@@ -30,6 +44,23 @@ hawkfish,setup_slack_ns,1.78495
 hawkfish,synth_cells,4891
 hawkfish,timed_endpoints,11218
 hawkfish,wire_length_um,861805
+hawkfish_125mhz,bench_cycles_per_pixel,8
+hawkfish_125mhz,bench_latency_cycles,34
+hawkfish_125mhz,cell_area_um2,227548
+hawkfish_125mhz,core_area_um2,6.37518e+06
+hawkfish_125mhz,die_area_um2,6.48e+06
+hawkfish_125mhz,die_aspect_ratio,2
+hawkfish_125mhz,excepted_endpoints,12
+hawkfish_125mhz,exceptions,8
+hawkfish_125mhz,hold_slack_ns,0.004673
+hawkfish_125mhz,latency_spread_cycles,0
+hawkfish_125mhz,max_delays_ns,8
+hawkfish_125mhz,period_ns,8
+hawkfish_125mhz,power_mw,53.4028
+hawkfish_125mhz,setup_slack_ns,0.510916
+hawkfish_125mhz,synth_cells,4948
+hawkfish_125mhz,timed_endpoints,11218
+hawkfish_125mhz,wire_length_um,868900
 hawkfish_eco1,bench_cycles_per_pixel,8
 hawkfish_eco1,bench_latency_cycles,34
 hawkfish_eco1,cell_area_um2,228685

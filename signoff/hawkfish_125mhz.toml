@@ -134,6 +134,6 @@ max = 64.0
 # FAULTS
 # The top takes ECO 1's fix in its logic: the bench run of the fix must fail on the frozen RTL.
 [[fault]]
-patch = "tests/faults/eco1_frozen_rtl.patch"
+patch = "tests/faults/grade125_frozen_rtl.patch"
 build = "make eco1-sources"
 fails = "bench:run/test=commit_reset"
