@@ -20,7 +20,11 @@ def read_level(folder):
     placed_figure = report.get("figures", {}).get("placed_cells")
     if top is None or placed_figure is None:
         fail(f"{report_path} has no top or no placed_cells")
-    layout = read_components(listed_input(folder.absolute().parents[2], report, f"build/{top}/final.def"))
+    # The DEF in the folder of the cell's name where the report lists it, else the one in the folder of the
+    # configuration's name, as for a level of another speed grade.
+    names = [f"build/{top}/final.def", f"build/{report.get('name', top)}/final.def"]
+    name = next((name for name in names if name in report.get("inputs", {})), names[0])
+    layout = read_components(listed_input(folder.absolute().parents[2], report, name))
     placed = {name: cell for name, cell in layout.items() if not is_filler(cell) and not is_macro(cell)}
     if len(placed) != placed_figure:
         fail(f"{len(placed)} DEF cells are neither fillers nor macros, where placed_cells is {placed_figure}")

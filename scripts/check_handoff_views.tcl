@@ -14,11 +14,13 @@ proc ns {seconds} {
 set sram_masters {bin_slice RM_IHPSG13_1P_512x64_c2_bm_bist hawkfish RM_IHPSG13_1P_512x16_c2_bm_bist}
 lassign [sram_views [dict get $sram_masters $block]] macro_lefs macro_libs
 if {$block eq "hawkfish"} {
-    dict lappend macro_libs $corner $build_dir/bin_slice/views/bin_slice_$corner.lib
+    set slice_dir [expr {[info exists ::env(HANDOFF_SLICE_DIR)] ? $::env(HANDOFF_SLICE_DIR) : "bin_slice"}]
+    dict lappend macro_libs $corner $build_dir/$slice_dir/views/bin_slice_$corner.lib
 }
 read_timing_views $corners $macro_libs
 read_db $::env(HANDOFF_DB)
-read_sdc constraints/${block}_views.sdc
+set sdc_name [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : $block}]
+read_sdc constraints/${sdc_name}_views.sdc
 set_wire_values
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)

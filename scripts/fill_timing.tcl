@@ -3,17 +3,19 @@ set level $::env(FILL_LEVEL)
 set corner $::env(FILL_CORNER)
 set corners [list $corner]
 set record $::env(FILL_RECORD)
+set slice_dir [expr {[info exists ::env(FILL_SLICE_DIR)] ? $::env(FILL_SLICE_DIR) : "bin_slice"}]
+set sdc_name [expr {[info exists ::env(FILL_SDC)] ? $::env(FILL_SDC) : ""}]
 
 # VIEWS
 # A top takes the strip's timing views from the folder given, those written from the fill parasitics
 # or the flow's own.
-if {$level eq "bin_slice"} {
+if {$level eq $slice_dir} {
     lassign [sram_views RM_IHPSG13_1P_512x64_c2_bm_bist] macro_lefs macro_libs
-    set sdc_file constraints/bin_slice_func.sdc
+    set sdc_file constraints/[expr {$sdc_name ne "" ? $sdc_name : "bin_slice"}]_func.sdc
 } else {
     lassign [sram_views RM_IHPSG13_1P_512x16_c2_bm_bist] macro_lefs macro_libs
     dict lappend macro_libs $corner $::env(FILL_SLICE_VIEWS)/bin_slice_$corner.lib
-    set sdc_file constraints/hawkfish_func.sdc
+    set sdc_file constraints/[expr {$sdc_name ne "" ? $sdc_name : "hawkfish"}]_func.sdc
 }
 read_timing_views $corners $macro_libs
 read_db $::env(FILL_BUILD)/$level/final.odb

@@ -5,8 +5,10 @@ set corners [list $corner]
 # The strip's timing view at one corner, written as its own views are, from the fill parasitics.
 lassign [sram_views RM_IHPSG13_1P_512x64_c2_bm_bist] macro_lefs macro_libs
 read_timing_views $corners $macro_libs
-read_db $::env(FILL_BUILD)/bin_slice/final.odb
-read_sdc constraints/bin_slice_views.sdc
+set slice_dir [expr {[info exists ::env(FILL_SLICE_DIR)] ? $::env(FILL_SLICE_DIR) : "bin_slice"}]
+read_db $::env(FILL_BUILD)/$slice_dir/final.odb
+set sdc_name [expr {[info exists ::env(FILL_SDC)] ? $::env(FILL_SDC) : "bin_slice"}]
+read_sdc constraints/${sdc_name}_views.sdc
 set_wire_values
 set_propagated_clock [all_clocks]
 read_spef $::env(FILL_SPEF)

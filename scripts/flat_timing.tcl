@@ -16,7 +16,10 @@ proc ns {seconds} {
 # VIEWS AND NETLISTS
 lassign [sram_views {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}] macro_lefs macro_libs
 read_timing_views $corners $macro_libs
-read_verilog $build_dir/bin_slice/final.v
+# The strip's build folder and the top's constraints name the speed grade.
+set slice_dir [expr {[info exists ::env(FLAT_SLICE_DIR)] ? $::env(FLAT_SLICE_DIR) : "bin_slice"}]
+set sdc_name [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "hawkfish"}]
+read_verilog $build_dir/$slice_dir/final.v
 read_verilog $build_dir/$::env(FLAT_TOP_DIR)/final.v
 if {![link_design -hier -no_black_boxes hawkfish]} {
     error "flat timing: a cell of the netlists is in no Liberty file"
@@ -37,7 +40,7 @@ foreach corner $corners {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/hawkfish_func.sdc
+read_sdc constraints/${sdc_name}_func.sdc
 set_propagated_clock [all_clocks]
 if {$::env(FLAT_FAULT) ne ""} {
     source $::env(FLAT_FAULT)

@@ -81,8 +81,11 @@ def read_report(folder):
     return report
 
 
+# The DEF in the folder of the level's cell, as the ECO'd top lists the frozen top's too, else the one in
+# the folder of the configuration's name, which a level of another speed grade has alone.
 def find_def(root, report):
-    name = f"build/{report['top']}/final.def"
+    names = [f"build/{report['top']}/final.def", f"build/{report.get('name', report['top'])}/final.def"]
+    name = next((name for name in names if name in report.get("inputs", {})), names[0])
     if name not in report.get("inputs", {}):
         fail(f"report.json lists no input {name}")
     path = root / name
@@ -511,15 +514,20 @@ def print_estimate(design, count, by_class):
                      f"so those {number} registers are scaled whole.")
     if design.partitions:
         # The constant share of a partition comes from its own record, so that folder must be there.
+        # The partition's sign-off folder is POWER_SLICE_DIR (default: its cell's name), and must be
+        # the one whose views the top's sign-off read.
         cell = design.instances[design.partitions[0]][0]
-        partition = analyse(design.folder.parent / cell)
+        partition_dir = os.environ.get("POWER_SLICE_DIR", cell)
+        if f"build/{partition_dir}/views/{cell}.lef" not in design.report.get("inputs", {}):
+            fail(f"the top's report.json lists no build/{partition_dir}/views/{cell}.lef")
+        partition = analyse(design.folder.parent / partition_dir)
         partition_constant = sum(constant_power(partition)[0].values())
         expected = partition.figures["power_mw"] * len(design.partitions)
         if abs(expected / (design.partition_watts * 1e3) - 1) > 0.005:
             fail(f"{len(design.partitions)} times the power_mw of {cell} is not the partitions' part of macro_power_mw")
         constant["partitions"] = partition_constant * len(design.partitions)
         notes.append(f"Each partition holds {milliwatts(partition_constant)} mW constant, "
-                     f"by the same split of its own record in {design.folder.parent / cell}.")
+                     f"by the same split of its own record in {design.folder.parent / partition_dir}.")
 
     rows = []
     estimate_total = 0.0
