@@ -4,11 +4,15 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# The top whose project checks run: its design description, its build folder and the suffix of the
-# checks' folders. The ECO'd top runs them with TOP_DESIGN=hawkfish_eco1 TOP_DIR=hawkfish_eco1
-# CHECK_SUFFIX=-eco1.
+# The levels whose project checks run: the top's design description, the build folders of the strip
+# and the top, the names of the constraints that the checks time each with (constraints/NAME_func.sdc
+# and NAME_views.sdc), and the suffix of the checks' folders. The ECO'd top runs them with
+# TOP_DESIGN=hawkfish_eco1 TOP_DIR=hawkfish_eco1 CHECK_SUFFIX=-eco1, the 125 MHz grade with GRADE_125_CHECKS.
 TOP_DESIGN ?= hawkfish
+SLICE_DIR ?= bin_slice
 TOP_DIR ?= hawkfish
+SLICE_SDC ?= bin_slice
+TOP_SDC ?= hawkfish
 CHECK_SUFFIX ?=
 ECO1_DIR := $(BUILD)/hawkfish_eco1
 
@@ -145,21 +149,23 @@ $(eval $(call view_rule,hawkfish,views,typ))
 $(eval $(call view_rule,hawkfish,views,fast))
 $(BUILD)/hawkfish/views/hawkfish.lef: $(BUILD)/hawkfish/views/hawkfish_slow.lib
 HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/$(TOP_DIR)/views/hawkfish_$(corner).lib) $(BUILD)/$(TOP_DIR)/views/hawkfish.lef
+HANDOFF_SLICE_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/$(SLICE_DIR)/views/bin_slice_$(corner).lib) $(BUILD)/$(SLICE_DIR)/views/bin_slice.lef
 $(foreach block,bin_slice hawkfish,$(foreach mode,func shift,$(eval $(call constraints_rule,$(block),$(mode)))))
 
 # Each level's set in a folder of its own, with the checksums and the commit that built it. The strip
 # goes as a hardened partition with its port budgets.
+# cell, build folder, constraints' name (default: the cell's)
 HANDOFF_DIR_OUT := $(BUILD)/handoff
 define handoff_set
 $(HANDOFF_DIR_OUT)/$(2)/MANIFEST: $(BUILD)/$(2)/filled.gds $(BUILD)/$(2)/views/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(2)/views/$(1)_$(corner).lib) \
-                                 $(foreach mode,func shift,$(BUILD)/$(2)/views/$(1)_$(mode).sdc)
+                                 $(foreach mode,func shift,$(BUILD)/$(2)/views/$(1)_$(mode).sdc) constraints/$(or $(3),$(1))_ports.sdc
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(2)/filled.gds $$(@D)/$(1).gds
 	cp $(BUILD)/$(2)/final.v $$(@D)/$(1).v
 	cp $(BUILD)/$(2)/views/$(1).lef $(BUILD)/$(2)/views/$(1)_*.lib $(BUILD)/$(2)/views/$(1)_func.sdc $(BUILD)/$(2)/views/$(1)_shift.sdc $$(@D)/
 	for corner in slow typ fast; do cp $(BUILD)/$(2)/final_$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef; done
-	cp constraints/$(1)_ports.sdc $$(@D)/$(1)_budgets.sdc
+	cp constraints/$(or $(3),$(1))_ports.sdc $$(@D)/$(1)_budgets.sdc
 	(echo "commit $$$$(git rev-parse HEAD)$$$$(git diff --quiet HEAD -- . ':!runs' || echo ' with uncommitted changes')"; \
 	  cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST)) > $$@.tmp
 	mv $$@.tmp $$@
@@ -173,6 +179,13 @@ $(eval $(call handoff_set,hawkfish,hawkfish_eco1))
 handoff: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish_eco1/MANIFEST
 	cat $^
 handoff-frozen: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish/MANIFEST
+	cat $^
+
+# The 125 MHz grade's set: its strip with the grade's port budgets, and its top.
+$(eval $(call handoff_set,bin_slice,bin_slice_125mhz,bin_slice_125mhz))
+$(eval $(call handoff_set,hawkfish,hawkfish_125mhz,hawkfish_125mhz))
+.PHONY: handoff-125mhz
+handoff-125mhz: $(HANDOFF_DIR_OUT)/bin_slice_125mhz/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish_125mhz/MANIFEST
 	cat $^
 
 # KIT'S EXTRA DRC RULES
@@ -354,6 +367,35 @@ eco1-checks: eco1-changed-registers-fault
 	  handoff-check check-floorplan-final eco1-records front-end-check front-end-check-fault
 	python3 scripts/cell_budget.py $(BUILD)/signoff/bin_slice $(BUILD)/signoff/hawkfish_eco1 $(CELL_BUDGET)
 
+# The project's checks on the 125 MHz grade, with its own cell budget, fill timing of its strip and
+# top in a folder of their own, and its top's abstract held to the ECO'd top's outline and pins.
+GRADE_125_CHECKS := SLICE_DIR=bin_slice_125mhz TOP_DIR=hawkfish_125mhz TOP_DESIGN=hawkfish_125mhz CHECK_SUFFIX=-125mhz \
+                    SLICE_SDC=bin_slice_125mhz TOP_SDC=hawkfish_125mhz
+CELL_BUDGET_125MHZ := --placed-max 106650 --delay-max 150
+.PHONY: grade-125mhz-checks
+grade-125mhz-checks: eco1-sources
+	$(MAKE) $(GRADE_125_CHECKS) reset-check reset-check-netlist reset-check-routed flat-timing scan-check latency-netlist \
+	  handoff-check check-floorplan-final spare-report records
+	$(MAKE) $(GRADE_125_CHECKS) CELL_BUDGET="$(CELL_BUDGET_125MHZ)" cell-budget
+	$(MAKE) $(GRADE_125_CHECKS) FILL_TOPS=hawkfish_125mhz fill-timing
+	$(MAKE) lef-compare-125mhz lef-compare-125mhz-fault
+
+# The two grades must fit one place in the chip: the 125 MHz top's abstract against the ECO'd top's.
+LEF_ECO1 := $(ECO1_DIR)/views/hawkfish.lef
+LEF_125MHZ := $(BUILD)/hawkfish_125mhz/views/hawkfish.lef
+.PHONY: lef-compare-125mhz lef-compare-125mhz-fault
+lef-compare-125mhz: $(LEF_ECO1) $(LEF_125MHZ) scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(LEF_ECO1) $(LEF_125MHZ)
+
+# The comparison must fail on a copy of the ECO'd top's abstract with pin hist_out_valid moved, and name it alone.
+lef-compare-125mhz-fault: $(LEF_ECO1) scripts/compare_lef.py tests/cases/lef_pin_moved.py
+	mkdir -p $(BUILD)/checks
+	python3 tests/cases/lef_pin_moved.py hist_out_valid < $(LEF_ECO1) > $(BUILD)/checks/lef_pin_moved.lef
+	! python3 scripts/compare_lef.py $(LEF_ECO1) $(BUILD)/checks/lef_pin_moved.lef > $(BUILD)/checks/lef_compare_fault.log
+	grep '^FAIL' $(BUILD)/checks/lef_compare_fault.log
+	test $$(grep -c '^FAIL pin hist_out_valid: shape Metal[0-9] ' $(BUILD)/checks/lef_compare_fault.log) -eq 2
+	test $$(grep -c '^FAIL' $(BUILD)/checks/lef_compare_fault.log) -eq 2
+
 # FRONT END OF THE ECO'D TOP
 # A metal-only ECO leaves every device layer, its fill and every placed cell of the frozen top as
 # they were. The filled GDS files are compared, so that the fill's front-end shapes count too.
@@ -384,7 +426,7 @@ RECORDS_DIR := $(BUILD)/records
 
 .PHONY: cell-budget cell-budget-fault records
 cell-budget:
-	python3 scripts/cell_budget.py $(BUILD)/signoff/bin_slice $(BUILD)/signoff/hawkfish $(CELL_BUDGET)
+	python3 scripts/cell_budget.py $(BUILD)/signoff/$(SLICE_DIR) $(BUILD)/signoff/$(TOP_DIR) $(CELL_BUDGET)
 
 cell-budget-fault:
 	rm -rf $(BUILD)/cell-budget-fault
@@ -410,9 +452,9 @@ SPARE_BOUND := 100
 spare_report = python3 scripts/spare_report.py $(1) --lef $(CELL_LEF) --bound $(SPARE_BOUND)
 
 .PHONY: spare-report spare-report-fault
-spare-report: $(BUILD)/bin_slice/final.def $(BUILD)/hawkfish/final.def scripts/spare_report.py
-	$(call spare_report,$(BUILD)/bin_slice/final.def)
-	$(call spare_report,$(BUILD)/hawkfish/final.def)
+spare-report: $(BUILD)/$(SLICE_DIR)/final.def $(BUILD)/$(TOP_DIR)/final.def scripts/spare_report.py
+	$(call spare_report,$(BUILD)/$(SLICE_DIR)/final.def)
+	$(call spare_report,$(BUILD)/$(TOP_DIR)/final.def)
 
 # The report must fail on a strip without the lanes' MUX2 spares and with one spare input open.
 spare-report-fault: $(BUILD)/bin_slice/final.def scripts/spare_report.py tests/cases/spare_fault.py
@@ -431,8 +473,8 @@ eco1-records:
 
 records:
 	mkdir -p $(RECORDS_DIR)
-	for block in bin_slice hawkfish; do \
-	  python3 scripts/power_record.py $(BUILD)/signoff/$$block > $(RECORDS_DIR)/power_$$block.rst && \
+	for block in $(SLICE_DIR) $(TOP_DIR); do \
+	  POWER_SLICE_DIR=$(SLICE_DIR) python3 scripts/power_record.py $(BUILD)/signoff/$$block > $(RECORDS_DIR)/power_$$block.rst && \
 	  python3 scripts/cell_accounting.py $(BUILD)/signoff/$$block > $(RECORDS_DIR)/cells_$$block.rst || exit 1; \
 	done
 
@@ -497,7 +539,8 @@ $(foreach mode,func shift,$(eval $(call functional_eco_constraints_rule,$(ECO1_D
 # Each level's nets with the capacitance that its metal fill adds, from the figures in its fill log.
 # A level's routed files are named here by its SPEF, which no rule remakes, so that a build is timed
 # as it stands and never rebuilt on account of a newer script. The fill log comes with the filled GDS.
-FILL_DIR := $(BUILD)/fill-timing
+FILL_DIR := $(BUILD)/fill-timing$(CHECK_SUFFIX)
+FILL_TOPS ?= hawkfish hawkfish_eco1
 FILL_STACK := scripts/layer_stack.toml
 FILL_SCRIPTS := scripts/fill_spef.py scripts/corner_spef.py $(FILL_STACK)
 
@@ -505,37 +548,37 @@ $(BUILD)/%/logs/fill.log: $(BUILD)/%/filled.gds
 	test -s $@
 
 # A test log can stand in for each, as make fill-timing FILL_DIR=build/fill-timing-test
-# FILL_LOG_bin_slice=tests/cases/fill_test.log and so on.
-FILL_LOG_bin_slice ?= $(BUILD)/bin_slice/logs/fill.log
-FILL_LOG_hawkfish ?= $(BUILD)/hawkfish/logs/fill.log
-FILL_LOG_hawkfish_eco1 ?= $(BUILD)/hawkfish_eco1/logs/fill.log
+# FILL_LOG_bin_slice=tests/cases/fill_test.log and so on, by level folder.
+fill_log = $(or $(FILL_LOG_$(1)),$(BUILD)/$(1)/logs/fill.log)
 
-# level folder, stack level, fill log, output folder
+# level folder, stack level, fill log, output folder. The SPEFs take the stack level's name.
 define fill_spef_rule
-$(4)/$(if $(filter bin_slice,$(1)),bin_slice,hawkfish)_slow.spef $(4)/$(if $(filter bin_slice,$(1)),bin_slice,hawkfish)_fast.spef &: \
-    $(3) $(BUILD)/$(1)/final.spef $(FILL_SCRIPTS)
+$(4)/$(2)_slow.spef $(4)/$(2)_fast.spef &: $(3) $(BUILD)/$(1)/final.spef $(FILL_SCRIPTS)
 	test -s $(BUILD)/$(1)/final.def
 	mkdir -p $(4)
 	python3 scripts/fill_spef.py --stack $(FILL_STACK) --log $(3) --level $(2) $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.def \
-	  $(4) $(if $(filter bin_slice,$(1)),bin_slice,hawkfish) > $(4)/spef.log 2>&1 || (cat $(4)/spef.log; exit 1)
+	  $(4) $(2) > $(4)/spef.log 2>&1 || (cat $(4)/spef.log; exit 1)
 	grep -E '^($(2) |plane )' $(4)/spef.log
 endef
-$(eval $(call fill_spef_rule,bin_slice,bin_slice,$(FILL_LOG_bin_slice),$(FILL_DIR)/fill/bin_slice))
-$(eval $(call fill_spef_rule,hawkfish,hawkfish,$(FILL_LOG_hawkfish),$(FILL_DIR)/fill/hawkfish))
-$(eval $(call fill_spef_rule,hawkfish_eco1,hawkfish,$(FILL_LOG_hawkfish_eco1),$(FILL_DIR)/fill/hawkfish_eco1))
+$(eval $(call fill_spef_rule,$(SLICE_DIR),bin_slice,$(call fill_log,$(SLICE_DIR)),$(FILL_DIR)/fill/$(SLICE_DIR)))
+$(foreach top,$(FILL_TOPS),$(eval $(call fill_spef_rule,$(top),hawkfish,$(call fill_log,$(top)),$(FILL_DIR)/fill/$(top))))
 
 # With every share zero, the fill SPEFs must be the flow's corner files byte for byte.
-$(eval $(call fill_spef_rule,bin_slice,bin_slice,tests/cases/fill_zero.log,$(FILL_DIR)/zero/bin_slice))
-$(eval $(call fill_spef_rule,hawkfish,hawkfish,tests/cases/fill_zero.log,$(FILL_DIR)/zero/hawkfish))
+$(eval $(call fill_spef_rule,$(SLICE_DIR),bin_slice,tests/cases/fill_zero.log,$(FILL_DIR)/zero/$(SLICE_DIR)))
+$(eval $(call fill_spef_rule,$(TOP_DIR),hawkfish,tests/cases/fill_zero.log,$(FILL_DIR)/zero/$(TOP_DIR)))
+
+# level folder, stack level
+define fill_zero_compare
+	for corner in slow fast; do \
+	  cmp $(FILL_DIR)/zero/$(1)/$(2)_$$corner.spef $(BUILD)/$(1)/final_$$corner.spef || exit 1; \
+	  echo "fill SPEF of $(1) at $$corner with no fill: the corner file"; \
+	done
+endef
 
 .PHONY: fill-spef-zero
-fill-spef-zero: $(foreach level,bin_slice hawkfish,$(FILL_DIR)/zero/$(level)/$(level)_slow.spef)
-	for level in bin_slice hawkfish; do \
-	  for corner in slow fast; do \
-	    cmp $(FILL_DIR)/zero/$$level/$${level}_$$corner.spef $(BUILD)/$$level/final_$$corner.spef || exit 1; \
-	    echo "fill SPEF of $$level at $$corner with no fill: the corner file"; \
-	  done; \
-	done
+fill-spef-zero: $(FILL_DIR)/zero/$(SLICE_DIR)/bin_slice_slow.spef $(FILL_DIR)/zero/$(TOP_DIR)/hawkfish_slow.spef
+	$(call fill_zero_compare,$(SLICE_DIR),bin_slice)
+	$(call fill_zero_compare,$(TOP_DIR),hawkfish)
 
 clean-layout:
 	rm -rf $(BUILD)/bin_slice $(BUILD)/hawkfish $(BUILD)/equivalence-bin_slice
