@@ -23,13 +23,13 @@ reset-check:
 	$(call reset_check,$(RTL_FILES),rtl)
 	grep -q 'RESET CHECK PASS' $(RESET_DIR)/rtl.log
 
-reset-check-netlist: $(BUILD)/synth-bin_slice/netlist.v $(BUILD)/synth-$(TOP_DESIGN)/netlist.v
+reset-check-netlist: $(BUILD)/synth-$(SLICE_DIR)/netlist.v $(BUILD)/synth-$(TOP_DESIGN)/netlist.v
 	mkdir -p $(RESET_DIR)
 	$(call reset_check,$^,netlist)
 	grep -q 'RESET CHECK PASS' $(RESET_DIR)/netlist.log
 
 # The routed netlists of both levels, scan flip-flops held in functional mode.
-reset-check-routed: $(BUILD)/bin_slice/final.v $(BUILD)/$(TOP_DIR)/final.v
+reset-check-routed: $(BUILD)/$(SLICE_DIR)/final.v $(BUILD)/$(TOP_DIR)/final.v
 	mkdir -p $(RESET_DIR)
 	$(call reset_check,$^,routed)
 	grep -q 'RESET CHECK PASS' $(RESET_DIR)/routed.log
