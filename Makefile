@@ -376,9 +376,9 @@ CELL_BUDGET_125MHZ := --placed-max 106650 --delay-max 150
 grade-125mhz-checks: eco1-sources
 	$(MAKE) $(GRADE_125_CHECKS) reset-check reset-check-netlist reset-check-routed flat-timing scan-check latency-netlist \
 	  handoff-check check-floorplan-final spare-report records
-	$(MAKE) $(GRADE_125_CHECKS) CELL_BUDGET="$(CELL_BUDGET_125MHZ)" cell-budget
 	$(MAKE) $(GRADE_125_CHECKS) FILL_TOPS=hawkfish_125mhz fill-timing
 	$(MAKE) lef-compare-125mhz lef-compare-125mhz-fault
+	$(MAKE) $(GRADE_125_CHECKS) CELL_BUDGET="$(CELL_BUDGET_125MHZ)" cell-budget
 
 # The two grades must fit one place in the chip: the 125 MHz top's abstract against the ECO'd top's.
 LEF_ECO1 := $(ECO1_DIR)/views/hawkfish.lef
