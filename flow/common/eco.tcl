@@ -28,6 +28,19 @@ proc read_eco_parasitics {spef} {
 
 # What each cell and net is before the edits: master and place of each cell, and length, shape count
 # and bounding box of each net's wire.
+# Cells that hold repair put in: delay cells, and buffers that it names hold. Spares stay.
+proc hold_padding_cells {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match spare_* $name]} continue
+        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match hold* [lindex [split $name .] end]]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
 proc layout_snapshot {} {
     set cells {}
     set wires {}

@@ -19,6 +19,13 @@ set start [layout_snapshot]
 remove_fillers
 set_routing_room TopMetal1
 global_route -start_incremental
+if {[info exists eco_hold_again]} {
+    set padding [hold_padding_cells]
+    puts "eco: [llength $padding] hold and delay cells taken out before hold repair"
+    if {[llength $padding]} {
+        remove_buffers {*}$padding
+    }
+}
 repair_design -slew_margin 10 -cap_margin 10 {*}$repair_options
 repair_timing -hold -hold_margin 0.03 {*}$hold_options
 place_changed_cells $start

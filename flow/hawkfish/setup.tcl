@@ -43,4 +43,9 @@ set place_density 0.60
 # platform's signal wire for the placement estimate. TopMetal1 has no line of its own to add to.
 if {$grade ne ""} {
     set fill_capacitance {Metal2 0.0279 Metal3 0.0344 Metal4 0.0316 Metal5 0.0153 signal 0.034}
+
+    # The tree stage pads hold on placement estimates, and the gated branches of the seed buffer came
+    # out further apart there than routed: 224 hold and delay cells, most not needed on the routed
+    # tree. The ECO stage takes them out and repairs hold again on the extracted wires.
+    set eco_hold_again 1
 }
