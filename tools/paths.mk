@@ -36,11 +36,11 @@ endef
 # corner
 define path_classes_corner
 $(eval $(call path_classes_rule,no-fill,bin_slice,$(PATHS_SLICE),$(1),$(BUILD)/$(PATHS_SLICE)/final_$(1).spef,$(PATHS_SDC_bin_slice),,,$(PATHS_SLACK_bin_slice)))
-$(eval $(call path_classes_rule,fill,bin_slice,$(PATHS_SLICE),$(1),$(PATHS_FILL)/bin_slice/bin_slice_$(1).spef,$(PATHS_SDC_bin_slice),,,$(PATHS_SLACK_bin_slice)))
+$(eval $(call path_classes_rule,fill,bin_slice,$(PATHS_SLICE),$(1),$(PATHS_FILL)/$(PATHS_SLICE)/bin_slice_$(1).spef,$(PATHS_SDC_bin_slice),,,$(PATHS_SLACK_bin_slice)))
 $(eval $(call path_classes_rule,no-fill,$(PATHS_TOP),$(PATHS_TOP),$(1),$(BUILD)/$(PATHS_TOP)/final_$(1).spef,$(PATHS_SDC_top),$(BUILD)/$(PATHS_SLICE)/views,,$(PATHS_SLACK_top)))
 $(eval $(call path_classes_rule,fill,$(PATHS_TOP),$(PATHS_TOP),$(1),$(PATHS_FILL)/$(PATHS_TOP)/hawkfish_$(1).spef,$(PATHS_SDC_top),$(PATHS_FILL)/views,,$(PATHS_SLACK_top)))
 $(eval $(call path_classes_rule,no-fill,flat,$(PATHS_TOP),$(1),$(BUILD)/$(PATHS_TOP)/final_$(1).spef,$(PATHS_SDC_top),,$(BUILD)/$(PATHS_SLICE)/final_$(1).spef,$(PATHS_SLACK_flat)))
-$(eval $(call path_classes_rule,fill,flat,$(PATHS_TOP),$(1),$(PATHS_FILL)/$(PATHS_TOP)/hawkfish_$(1).spef,$(PATHS_SDC_top),,$(PATHS_FILL)/bin_slice/bin_slice_$(1).spef,$(PATHS_SLACK_flat)))
+$(eval $(call path_classes_rule,fill,flat,$(PATHS_TOP),$(1),$(PATHS_FILL)/$(PATHS_TOP)/hawkfish_$(1).spef,$(PATHS_SDC_top),,$(PATHS_FILL)/$(PATHS_SLICE)/bin_slice_$(1).spef,$(PATHS_SLACK_flat)))
 endef
 $(foreach corner,slow fast,$(eval $(call path_classes_corner,$(corner))))
 
