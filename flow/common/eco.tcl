@@ -28,13 +28,22 @@ proc read_eco_parasitics {spef} {
 
 # What each cell and net is before the edits: master and place of each cell, and length, shape count
 # and bounding box of each net's wire.
-# Cells that hold repair put in: delay cells, and buffers that it names hold. Spares stay.
+# Cells that hold repair put in: delay cells, and buffers that it names hold. Spares stay, and so do
+# port buffers that repair turned into delay cells, since every port needs its buffer.
 proc hold_padding_cells {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[string match spare_* $name]} continue
-        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match hold* [lindex [split $name .] end]]} {
+        if {![string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![string match hold* [lindex [split $name .] end]]} continue
+        set at_port 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+                set at_port 1
+            }
+        }
+        if {!$at_port} {
             lappend names $name
         }
     }
