@@ -63,4 +63,8 @@ fill 12, drc and lvs      hawkfish   sign-off PASS   -           -          -   
 fill 10, timing estimate  hawkfish   fill timing     +1.692      0          -0.175      -         -      -             fill.rst
 fill 12, timing estimate  all three  fill timing     +0.174      0          +0.022      -         -      -             fill.rst
 release 1.4, --release    all three  sign-off PASS   +1.785      0          +0.028      0         0      -             release_1_4.rst
+125 MHz strip 1           bin_slice  routed          +0.268      0          +0.085      -         0      -             speed_grade.rst
+125 MHz strip 3           bin_slice  sign-off PASS   +0.425      0          +0.045      -         0      387,037       speed_grade.rst
+125 MHz top 1             hawkfish   sign-off FAIL   +0.511      0          +0.005      -         0      227,550       speed_grade.rst
+125 MHz top 3             hawkfish   routed          +0.522      0          +0.034      -         0      -             speed_grade.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

@@ -14,7 +14,15 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: release 1.4, signed off.** Release 1.4 fills the block: a fill stage after the final database adds
+**Status: release 1.4 signed off; release 1.5 in progress.** Release 1.5 adds a 125 MHz speed grade
+as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`, runs/speed_grade.rst): the same
+RTL, outline, pins and SRAMs at clk_core 8.0 ns, with the base grade kept bit for bit. Its strip has
+SIGNOFF PASS with `--release` (setup +0.425 ns, hold +0.045 ns, 11.38 mW), flat timing and timing
+with the fill estimate are positive, and its top abstract matches the ECO'd top's. Open: the grade
+has 155 delay cells against 150, its top has no sign-off on its present layout, and the clean
+release run of both grades has not been made.
+
+**Release 1.4, signed off.** Release 1.4 fills the block: a fill stage after the final database adds
 floating tiles to each level's GDS (`build/BLOCK/filled.gds`, `scripts/fill.py`), the strip on
 every layer inside its outline and the top outside the strips, and the sign-off of all three
 configurations now judges the kit's density rules on the filled GDS. The routed databases and
