@@ -28,14 +28,17 @@ proc read_eco_parasitics {spef} {
 
 # What each cell and net is before the edits: master and place of each cell, and length, shape count
 # and bounding box of each net's wire.
-# Cells that hold repair put in: delay cells, and buffers that it names hold. Spares stay, and so do
-# port buffers that repair turned into delay cells, since every port needs its buffer.
+# Cells that hold repair put in, as two lists: delay cells and buffers that it names hold, to take
+# out; and port buffers that it turned into delay cells, to size back to the buffer that buffer_ports
+# puts in, since every port needs its buffer. Spares stay.
 proc hold_padding_cells {} {
-    set names {}
+    set padding {}
+    set ports {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[string match spare_* $name]} continue
-        if {![string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![string match hold* [lindex [split $name .] end]]} continue
+        set delay [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+        if {!$delay && ![string match hold* [lindex [split $name .] end]]} continue
         set at_port 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -44,10 +47,12 @@ proc hold_padding_cells {} {
             }
         }
         if {!$at_port} {
-            lappend names $name
+            lappend padding $name
+        } elseif {$delay} {
+            lappend ports $name
         }
     }
-    return $names
+    return [list $padding $ports]
 }
 
 proc layout_snapshot {} {

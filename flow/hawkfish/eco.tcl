@@ -20,10 +20,13 @@ remove_fillers
 set_routing_room TopMetal1
 global_route -start_incremental
 if {[info exists eco_hold_again]} {
-    set padding [hold_padding_cells]
-    puts "eco: [llength $padding] hold and delay cells taken out before hold repair"
+    lassign [hold_padding_cells] padding port_delays
+    puts "eco: [llength $padding] hold and delay cells taken out, [llength $port_delays] port delay cells sized back to $port_buffer_cell before hold repair"
     if {[llength $padding]} {
         remove_buffers {*}$padding
+    }
+    foreach name $port_delays {
+        replace_cell [get_cells $name] $port_buffer_cell
     }
 }
 repair_design -slew_margin 10 -cap_margin 10 {*}$repair_options

@@ -46,6 +46,10 @@ if {$grade ne ""} {
 
     # The tree stage pads hold on placement estimates, and the gated branches of the seed buffer came
     # out further apart there than routed: 224 hold and delay cells, most not needed on the routed
-    # tree. The ECO stage takes them out and repairs hold again on the extracted wires.
+    # tree. It also turned 94 input port buffers into delay cells, 70 of them on hist_in_data, whose
+    # routed hold slack is +0.14 ns with a delay cell and would be about +0.08 ns with a buffer. The
+    # ECO stage takes the padding out, sizes those port buffers back to buffer_ports' cell, and repairs
+    # hold again on the extracted wires.
     set eco_hold_again 1
+    set port_buffer_cell sg13g2_buf_1
 }
