@@ -46,21 +46,21 @@ hawkfish,timed_endpoints,11218
 hawkfish,wire_length_um,861805
 hawkfish_125mhz,bench_cycles_per_pixel,8
 hawkfish_125mhz,bench_latency_cycles,34
-hawkfish_125mhz,cell_area_um2,227548
+hawkfish_125mhz,cell_area_um2,226283
 hawkfish_125mhz,core_area_um2,6.37518e+06
 hawkfish_125mhz,die_area_um2,6.48e+06
 hawkfish_125mhz,die_aspect_ratio,2
 hawkfish_125mhz,excepted_endpoints,12
 hawkfish_125mhz,exceptions,8
-hawkfish_125mhz,hold_slack_ns,0.004673
+hawkfish_125mhz,hold_slack_ns,0.004666
 hawkfish_125mhz,latency_spread_cycles,0
 hawkfish_125mhz,max_delays_ns,8
 hawkfish_125mhz,period_ns,8
-hawkfish_125mhz,power_mw,53.4028
-hawkfish_125mhz,setup_slack_ns,0.510916
+hawkfish_125mhz,power_mw,53.3561
+hawkfish_125mhz,setup_slack_ns,0.510933
 hawkfish_125mhz,synth_cells,4948
 hawkfish_125mhz,timed_endpoints,11218
-hawkfish_125mhz,wire_length_um,868900
+hawkfish_125mhz,wire_length_um,868335
 hawkfish_eco1,bench_cycles_per_pixel,8
 hawkfish_eco1,bench_latency_cycles,34
 hawkfish_eco1,cell_area_um2,228685

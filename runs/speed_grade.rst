@@ -93,12 +93,25 @@ attempt  change                                          delay cells,   hold fas
          (207 out, 35 in)                                                           lost their buffer
 3        as 2, keeping port buffers that repair had      155 (top 139,  +0.034      budget missed by 5
          turned into delay cells (113 out, 12 in)        strip 4 x 4)
+4        as 3, and the port buffers that repair had      84 (top 68,    +0.034      met (kept)
+         turned into delay cells sized back to           strip 4 x 4)
+         sg13g2_buf_1 before hold repair (94 sized
+         back; repair then sized 55 of them and added
+         13 hold buffers)
 =======  ==============================================  =============  ==========  ===================
 
 Attempt 2 showed that repair had resized port buffers of the histogram and AXI inputs into delay
-cells, so they count as delay cells and cannot be taken out. Attempt 3 is the layout now in the
-build; its count is read from its DEF (delay cells and cells named ``hold``), not yet from a
-sign-off run.
+cells, so they count as delay cells and cannot be taken out. On attempt 3's routed top, the
+histogram inputs' hold slack at the fast corner was +0.14 ns with a delay cell of 0.11 ns as port
+buffer (``hist_in_data[0]`` into ``u_input.beat_data[0]``), so a plain buffer of about 0.05 ns
+would have served: the tree stage had sized them on its placement estimates. The AXI inputs need
+their delay cells in both grades (56 in the base grade's ECO'd top), since their registers are
+clocked 0.09 ns after the register that the port delays count from. Attempt 4 sizes every port
+delay cell back to buffer_ports' cell in the ECO stage and lets hold repair on the extracted wires
+choose again: it sized 35 port buffers to sg13g2_dlygate4sd1_1 and 20 to sg13g2_dlygate4sd2_1, all
+on AXI inputs, and none on the histogram inputs. Attempt 4 is the layout in the build; the counts
+above are read from the DEFs (delay cells and cells named ``hold``, spares apart), and the grade's
+cell budget check on the sign-off run is below.
 
 Figures of the 125 MHz grade
 ----------------------------
