@@ -67,4 +67,5 @@ release 1.4, --release    all three  sign-off PASS   +1.785      0          +0.0
 125 MHz strip 3           bin_slice  sign-off PASS   +0.425      0          +0.045      -         0      387,037       speed_grade.rst
 125 MHz top 1             hawkfish   sign-off FAIL   +0.511      0          +0.005      -         0      227,550       speed_grade.rst
 125 MHz top 3             hawkfish   routed          +0.522      0          +0.034      -         0      -             speed_grade.rst
+125 MHz top 4             hawkfish   sign-off PASS   +0.511      0          +0.005      -         0      226,283       speed_grade.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

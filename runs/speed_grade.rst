@@ -116,27 +116,32 @@ cell budget check on the sign-off run is below.
 Figures of the 125 MHz grade
 ----------------------------
 
-Sign-off of the strip, ``signoff run signoff/bin_slice_125mhz.toml --release`` on the build of
-commit 3aade93's strip (the layout has not changed since)::
+Sign-off of both levels with ``--record`` on the build of commit 81278ad (attempt 4), which wrote
+the grade's rows of runs/signoff.csv (the strip's rows came out unchanged; the strip's layout is
+attempt 3's, refilled for the new top's straps)::
 
-    SIGNOFF PASS bin_slice_125mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bin_slice_125mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     figures: power_mw=11.378 period_ns=8 setup_slack_ns=0.42526 hold_slack_ns=0.044585
+    SIGNOFF PASS hawkfish_125mhz: 31 passed; not applicable: frozen, rebuilt, record
+    figures: power_mw=53.356 period_ns=8 setup_slack_ns=0.51093 hold_slack_ns=0.004666
 
-The top's last whole sign-off ran on the layout of attempt 1 (``--record``): 30 checks passed,
-setup +0.511 ns, hold +0.005 ns, power 53.40 mW; its faults check failed on the base ECO's fault
-patch, which does not touch the grade's design, and passed alone with the grade's own patch. The
-layout of attempt 3 has had no sign-off run yet.
+The top's worst setup path is a seed SRAM's read (``u_seed_buffer.g_memory[3]`` to its
+``pin_value`` register); its worst hold, +0.005 ns at the fast corner, is the scan path from
+``u_input.beat_data[48]`` into ``u_config.threshold_copy[8]``, which the flow read at +0.034 ns or
+more. IR drop: strip 0.038% (VDD) and 0.035% (VSS) of 2%, top 0.087% and 0.089% of 1%. Port skew:
+strip 0.225 ns (slow), top 0.165 ns on clk_core and 0.037 ns on clk_axi. The power records of both
+levels are in runs/records/1.5.
 
-Project checks of the grade (``make grade-125mhz-checks`` steps, on the layout of attempt 2 for the
-top, whose timing figures equal attempt 3's in the flow):
+Project checks of the grade, ``make grade-125mhz-checks`` on the same build:
 
 ==========================================  =================================================
 check                                       result
 ==========================================  =================================================
 flat timing, four placements                setup +0.399 ns (slow), +3.086 ns (fast); hold
-                                            +0.104 ns (slow), +0.034 ns (fast)
-timing with the fill estimate               strip +0.123 / +0.067 ns, top +0.495 / +0.010 ns,
-                                            flat +0.123 / +0.036 ns (setup slow / hold fast)
+                                            +0.104 ns (slow), +0.033 ns (fast)
+timing with the fill estimate               strip +0.123 / +0.067 ns, top +0.495 / +0.032 ns,
+                                            flat +0.123 / +0.036 ns (setup slow / hold fast);
+                                            FILL TIMING PASS, 12 runs
 reset check, RTL, netlists, routed          PASS
 scan shift, twelve chains                   PASS
 latency, every slice, RTL and routed        2 x LINE_PERIOD + 34
@@ -145,11 +150,13 @@ floorplan check of the routed top           pass
 spare report, strip and top                 PASS
 LEF against the ECO'd top's                 PASS: outline, 341 pins, 389 shapes, obstruction
                                             layers; the moved-pin fault case fails
-cell budget                                 missed: 155 delay cells (attempt 3, from the DEF)
+cell budget                                 PASS: 104,502 placed cells (at most 106,650), 84
+                                            delay cells (at most 150): strip 4 (x 4), top 68
 ==========================================  =================================================
 
 Worst paths after, by class, setup at the slow corner (``make path-classes`` with the grade's
-folders):
+folders, ``PATHS_TOP=hawkfish_125mhz PATHS_SLICE=bin_slice_125mhz
+PATHS_FILL=build/fill-timing-125mhz/fill``, on attempt 4's build; no class has a negative endpoint):
 
 =============================  ================  ================
 class, level                   no fill           fill estimate
