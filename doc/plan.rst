@@ -877,6 +877,11 @@ Plan by class
 * SRAM reads: the SRAM clocks stay 1.0 ns early in the strip and 0.8 ns at the top.
 * Ports: the strip's budgets are derived again for the 7.74 ns window (below).
 * AXI-to-core copies keep one core period, as in the base grade.
+* Hold at the 125 MHz top, found on its first layout (240 delay cells in the grade against 150):
+  the tree stage pads hold on placement estimates, on which the seed buffer's gated branches stand
+  further apart than routed, and sizes port buffers into delay cells. The ECO stage takes the
+  padding out, sizes the port buffers back to buffer_ports' cell and repairs hold again on the
+  extracted wires (run record of the speed grade, attempts 1 to 4).
 
 Port budgets of the 125 MHz strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

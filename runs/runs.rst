@@ -68,4 +68,5 @@ release 1.4, --release    all three  sign-off PASS   +1.785      0          +0.0
 125 MHz top 1             hawkfish   sign-off FAIL   +0.511      0          +0.005      -         0      227,550       speed_grade.rst
 125 MHz top 3             hawkfish   routed          +0.522      0          +0.034      -         0      -             speed_grade.rst
 125 MHz top 4             hawkfish   sign-off PASS   +0.511      0          +0.005      -         0      226,283       speed_grade.rst
+release 1.5, --release    all five   sign-off PASS   +0.425      0          +0.005      0         0      -             release_1_5.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

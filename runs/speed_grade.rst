@@ -178,13 +178,24 @@ The base grade's DEFs were rebuilt with every script change of this release and 
 1.4's byte for byte (sha256 0cd61af7, 0f26134f, 75fc60d6), and so did the strip's and the top's
 timing views.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 5d4d35e (empty build folder and
+home) built both grades and ended in SIGNOFF PASS at all five configurations, with every project
+check of both grades passing, in 8,473 s (141 minutes; aim about 150). Its five DEFs equal the
+record build's (the base grade's three are release 1.4's), and so do the filled GDS files apart
+from their dates (runs/release_1_5.rst).
+
 Open
 ----
 
-* The grade's delay cells: 155 against 150 on the present layout.
-* The top's sign-off on the present layout, and the clean ``make signoff SIGNOFF_FLAGS=--release``
-  of both grades from a fresh clone, have not been run. runs/signoff.csv holds the top's figures of
-  attempt 1.
-* The top's sign-off hold of +0.005 ns (attempt 1) is thin; the flow read +0.030 ns.
-* The grade's record of power and cells per level (``make records``) and its cell budget need the
-  sign-off run of the present top.
+* The top's sign-off hold at the fast corner is +0.005 ns, on the scan path from
+  ``u_input.beat_data[48]`` into ``u_config.threshold_copy[8]``; the flow's own timing read
+  +0.034 ns there, with repair's margin of 0.03 ns. It passes, but it is the thinnest figure of the
+  release, and the flow's extraction at the fast corner reads this path about 0.03 ns better than
+  the sign-off.
+* The figures with the fill are estimates (design plan, Timing with fill); the strip's worst setup
+  with the estimate is +0.123 ns on the halo shift to lane stage C.
+* The strip's mutant survivors (4 and 4 in the sign-off's draw) are release 1.2's, since the strip's
+  RTL is the same.

@@ -14,15 +14,18 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: release 1.4 signed off; release 1.5 in progress.** Release 1.5 adds a 125 MHz speed grade
-as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`, runs/speed_grade.rst): the same
-RTL, outline, pins and SRAMs at clk_core 8.0 ns, with the base grade kept bit for bit. Its strip has
-SIGNOFF PASS with `--release` (setup +0.425 ns, hold +0.045 ns, 11.38 mW), flat timing and timing
-with the fill estimate are positive, and its top abstract matches the ECO'd top's. Open: the grade
-has 155 delay cells against 150, its top has no sign-off on its present layout, and the clean
-release run of both grades has not been made.
+**Status: release 1.5 signed off.** Release 1.5 adds a 125 MHz speed grade as a second
+implementation (`bin_slice_125mhz`, `hawkfish_125mhz`, runs/speed_grade.rst): the same RTL with
+ECO 1's patch, outline, pins and SRAMs at clk_core 8.0 ns, with the base grade kept bit for bit.
+A clean `make signoff SIGNOFF_FLAGS=--release` of commit 5d4d35e built both grades and ended in
+SIGNOFF PASS at all five configurations (bin_slice 30 checks, hawkfish 31, hawkfish_eco1 33,
+bin_slice_125mhz 30, hawkfish_125mhz 32) with every project check of both grades passing, in 141
+minutes (runs/release_1_5.rst). The 125 MHz grade: strip setup +0.425 ns, hold +0.045 ns, 11.38 mW;
+top +0.511 ns, +0.005 ns, 53.36 mW in all; flat timing and timing with the fill estimate
+positive; 84 delay cells and 104,502 placed cells; its top abstract equals the ECO'd top's. The
+base grade's three DEFs are release 1.4's (sha256 0cd61af7, 0f26134f, 75fc60d6).
 
-**Release 1.4, signed off.** Release 1.4 fills the block: a fill stage after the final database adds
+Release 1.4 fills the block: a fill stage after the final database adds
 floating tiles to each level's GDS (`build/BLOCK/filled.gds`, `scripts/fill.py`), the strip on
 every layer inside its outline and the top outside the strips, and the sign-off of all three
 configurations now judges the kit's density rules on the filled GDS. The routed databases and
@@ -46,20 +49,20 @@ build (runs/late_changes.rst), and bench runs and proofs against the mutants tha
 
 ## Releases
 
-| | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 |
-|---|---|---|---|---|---|
-| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) | c4a3473 (release 1.3's layouts, filled) |
-| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset | metal and Activ fill at both levels, density judged in the sign-off |
-| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) | +0.647 / +0.062 (same DEF); +0.174 / +0.088 with the fill estimate |
-| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) | +1.785 / +0.028 (ECO'd top, same DEF); +1.743 / +0.032 with the fill estimate |
-| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast); with the fill estimate +0.174 / +0.022 (slow), +0.032 (fast) |
-| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 | 10.42 / 48.66 |
-| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use | the same |
-| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) | the same |
-| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst | runs/fill.rst, runs/release_1_4.rst |
+| | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 1.5 |
+|---|---|---|---|---|---|---|
+| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) | c4a3473 (release 1.3's layouts, filled) | 5d4d35e (base grade: release 1.4's layouts; 125 MHz grade: layouts of 81278ad) |
+| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset | metal and Activ fill at both levels, density judged in the sign-off | a 125 MHz speed grade as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`) from the patched RTL; the base grade bit for bit |
+| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) | +0.647 / +0.062 (same DEF); +0.174 / +0.088 with the fill estimate | base: as 1.4 (same DEF); 125 MHz at 8.0 ns: +0.425 / +0.045, and +0.123 / +0.067 with the fill estimate |
+| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) | +1.785 / +0.028 (ECO'd top, same DEF); +1.743 / +0.032 with the fill estimate | base: as 1.4 (ECO'd top, same DEF); 125 MHz at 8.0 ns: +0.511 / +0.005, and +0.495 / +0.032 with the fill estimate |
+| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast); with the fill estimate +0.174 / +0.022 (slow), +0.032 (fast) | base: as 1.4; 125 MHz: +0.399 / +0.104 (slow), +0.033 (fast); with the fill estimate +0.123 / +0.143 (slow), +0.036 (fast) |
+| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 | 10.42 / 48.66 | base: 10.42 / 48.66; 125 MHz: 11.38 / 53.36 |
+| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use | the same | base: as 1.4; 125 MHz: 104,502 / 84, and 2,133 spares |
+| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) | the same | 4 + 4 / 0 + 0 in both grades |
+| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst | runs/fill.rst, runs/release_1_4.rst | runs/speed_grade.rst, runs/release_1_5.rst |
 
 Setup is the slow corner's and hold the worse of both corners, each from the level's sign-off;
-flat timing is `make flat-timing`. The figures with the fill estimate come from `make fill-timing`
+flat timing is `make flat-timing` (the 125 MHz grade's in `make grade-125mhz-checks`). The figures with the fill estimate come from `make fill-timing`
 (design plan, Timing with fill) and are estimates. The mutant counts are those of the sets over all modules and
 in control logic.
 
@@ -67,29 +70,32 @@ in control logic.
 
 Release 1.1's figures are those of the layout of commit a696474. Release 1.2's come from the
 sign-off runs that recorded runs/signoff.csv (commit 4e81acd, layout sources of commit a650456).
+Release 1.5's base grade is release 1.4's DEFs, whose figures are release 1.2's; its 125 MHz grade's
+figures come from the record run on the layouts of commit 81278ad (runs/speed_grade.rst), which the
+clean release run of commit 5d4d35e rebuilt bit for bit (runs/release_1_5.rst).
 Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC)
 is named. Power is the sign-off's, at the typical corner on the bench's workload.
 
-| target | release 1.1 | release 1.2 | where |
-|---|---|---|---|
-| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | sign-off of each level |
-| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | sign-off of each level |
-| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | `make flat-timing` |
-| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | sign-off of hawkfish |
-| port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off (port skew 0.203 ns) and flat | met, port skew 0.181 ns, and flat | signoff/bin_slice.toml, `make flat-timing` |
-| latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist | the same | bench, `make latency-netlist` |
-| throughput one pixel per 8 cycles | 8.000 cycles per pixel | the same | bench workload |
-| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | sign-off of each level |
-| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | the same | sign-off goals, `make check-floorplan-top` |
-| release 1.1: bin_slice power at most 13.3 mW (at the workload) | 9.59 mW (15.68 in release 1.0); about 12.7 mW estimated at the specified operating point | 10.42 mW; about 13.7 mW estimated at the specified operating point | sign-off goal, runs/records |
-| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | sign-off goal, runs/records |
-| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | `make cell-budget` |
-| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | `make cell-budget` |
-| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | `make spare-report` |
-| release 1.2: at most 2 surviving mutants in each set of the sign-off's draw | - | strip 4 and 4 (not met); top 0 and 0 | sign-off of each level |
-| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | runs/mutant_survivors.rst |
-| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | design plan, Units |
-| 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | the same | layout |
+| target | release 1.1 | release 1.2 | release 1.5 (current): base grade / 125 MHz grade | where |
+|---|---|---|---|---|
+| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | base (release 1.4's DEFs): bin_slice +0.647 ns, ECO'd top +1.785 ns / at 8.0 ns: bin_slice_125mhz +0.425 ns, hawkfish_125mhz +0.511 ns | sign-off of each level |
+| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | base: +0.062 / +0.028 ns / 125 MHz: strip +0.045 ns, top +0.005 ns, both fast | sign-off of each level |
+| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | base: +0.666 ns, hold +0.014 / +0.030 ns / 125 MHz: setup +0.399 ns, hold +0.104 ns (slow) and +0.033 ns (fast) | `make flat-timing` |
+| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | base: as release 1.2 / 125 MHz: the same delays in ns, met, port skew 0.165 ns (clk_core) and 0.037 ns (clk_axi) | sign-off of hawkfish |
+| port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off (port skew 0.203 ns) and flat | met, port skew 0.181 ns, and flat | base: as release 1.2 / 125 MHz: inputs 4.8 ns, outputs 3.0 ns, reset 4.1 ns, scan 6.1 / 5.5 ns (design plan, Speed grades); met in the strip's sign-off (port skew 0.225 ns) and flat | signoff/bin_slice.toml, `make flat-timing` |
+| latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist | the same | 34 cycles in every slice, RTL and routed netlist, both grades | bench, `make latency-netlist` |
+| throughput one pixel per 8 cycles | 8.000 cycles per pixel | the same | 8.000 cycles per pixel, both grades | bench workload |
+| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | base: as release 1.2 / 125 MHz: strip 0.038%, top 0.089% | sign-off of each level |
+| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | the same | the same outline in both grades; the 125 MHz top's abstract equals the ECO'd top's (`make lef-compare-125mhz`) | sign-off goals, `make check-floorplan-top` |
+| release 1.1: bin_slice power at most 13.3 mW (at the workload) | 9.59 mW (15.68 in release 1.0); about 12.7 mW estimated at the specified operating point | 10.42 mW; about 13.7 mW estimated at the specified operating point | base: 10.42 mW / 125 MHz, goal 14.4 mW: 11.38 mW | sign-off goal, runs/records |
+| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | base: 48.66 mW / 125 MHz, goal 64.0 mW: 53.36 mW | sign-off goal, runs/records |
+| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | base: 143 / 125 MHz: 84 | `make cell-budget` |
+| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | base: 104,278 / 125 MHz, at most 106,650: 104,502 | `make cell-budget` |
+| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | base: as release 1.2 / 125 MHz: strip 414 (1.74%), worst 96.0 um; top 477 (5.03%), worst 93.9 um | `make spare-report` |
+| release 1.2: at most 2 surviving mutants in each set of the sign-off's draw | - | strip 4 and 4 (not met); top 0 and 0 | strip 4 and 4 (not met), top 0 and 0, in both grades | sign-off of each level |
+| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | not drawn again (RTL unchanged) | runs/mutant_survivors.rst |
+| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | base: as release 1.2 / 125 MHz: 86,052 after synthesis (4 x 20,276 + 4,948), 104,502 placed, 2,133 spares apart | design plan, Units |
+| 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | the same | the same in both grades | layout |
 
 Release 1.3's own targets, from the record run of `make signoff SIGNOFF_FLAGS=--record` (runs/eco1.rst):
 
@@ -120,6 +126,23 @@ Release 1.4's own targets (runs/fill.rst):
 | fill of the ECO'd top around the rerouted nets | 15 + 12 + 3 tiles of the frozen top on Metal2, Metal3 and Metal4 not in the ECO'd top's fill, 8 + 9 + 0 new, 88 um2 in all | `scripts/fill_difference.py` |
 | everything that release 1.3 met | all pass in the record run (`make signoff SIGNOFF_FLAGS=--record`, commit 7773f72): SIGNOFF PASS with 29, 30 and 32 checks, reset check, flat timing (+0.666 / +0.014 / +0.030 ns), scan shift, latency 34 in all slices, hand-off views, floorplan check, 104,278 placed and 143 delay cells, spare report, 54 survivor proofs and fault cases, fill timing, front-end check; CI passed in 4 minutes on commit 9960666 | `make signoff` |
 
+Release 1.5's own targets, the 125 MHz grade beside the base grade (runs/speed_grade.rst, runs/release_1_5.rst):
+
+| target | release 1.5 | where |
+|---|---|---|
+| SIGNOFF PASS with `--release` at bin_slice_125mhz and hawkfish_125mhz, density judged | bin_slice_125mhz 30 checks, hawkfish_125mhz 32, both `release: true`, density judged (commit 5d4d35e) | runs/release_1_5.rst |
+| the base grade unchanged: SIGNOFF PASS with `--release` at bin_slice, hawkfish and hawkfish_eco1 on release 1.4's DEFs, and everything that release 1.4 met | bin_slice 30 checks, hawkfish 31, hawkfish_eco1 33, all `release: true`, on DEFs with release 1.4's sha256 (0cd61af7, 0f26134f, 75fc60d6); every project check of release 1.4 passes with the same figures | runs/release_1_5.rst |
+| clk_core 8.0 ns, clk_axi 16.0 ns, shift 40 ns; reset bound one core period | strip setup +0.425 ns, hold +0.045 ns; top setup +0.511 ns, hold +0.005 ns (fast; the thinnest figure of the release); reset ports bound at 8.0 ns | sign-off of each level |
+| flat timing positive in all four placements at both corners, at 8.0 ns | setup +0.399 / +3.086 ns, hold +0.104 / +0.033 ns (slow / fast) | `make grade-125mhz-checks` |
+| timing with the fill estimate positive at both levels and flat | strip +0.123 / +0.067 ns, top +0.495 / +0.032 ns, flat +0.123 / +0.036 ns (setup slow / hold fast), 12 runs | `make grade-125mhz-checks` (estimates) |
+| at most 150 delay cells and 106,650 placed cells, spares apart | 84 (strip 4 x 4, top 68) and 104,502 | `make grade-125mhz-checks` (cell budget) |
+| power at the workload at most 14.4 mW a strip and 64.0 mW in all | 11.38 and 53.36 mW | sign-off goals |
+| latency 2 x LINE_PERIOD + 34 in every slice, RTL and routed netlist | 34 in all four slices, both | `make grade-125mhz-checks` |
+| same outline and pins as the ECO'd top | the two abstracts agree: 3600 x 1800 um, 341 pins with 389 shapes, obstruction layers; the moved-pin fault case fails | `make lef-compare-125mhz` |
+| scan shift, reset check, hand-off views, floorplan check, spare report of the grade | all pass | `make grade-125mhz-checks` |
+| `make signoff` of both grades in about 150 minutes | 141 minutes (8,473 s) on a fresh clone of commit 5d4d35e, exit 0 | runs/release_1_5.rst |
+| CI within 20 minutes with the grade's lock, design and early checks and its strip to global placement | @CI@ | `make ci` |
+
 | slice | latency, RTL | latency, routed netlist of a696474 (`make latency-netlist`) | routed netlist, release 1.2 |
 |---|---|---|---|
 | 0 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
@@ -137,7 +160,11 @@ Release 1.4's own targets (runs/fill.rst):
 | `make fill-timing`, `make density-figures` | each level and the flat design timed with the fill's estimated capacitance, and the kit's density deck's figures on each filled GDS |
 | `make front-end-check` | the ECO'd top's device layers, fill and placed cells against the frozen top's |
 | `make handoff` | the strip's and the ECO'd top's hand-off sets in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC per mode and port budgets, with a manifest of checksums (`make handoff-frozen` gives release 1.2's top) |
-| `make signoff` | every level from a clean checkout to GDS, ECO 1 on the top, the fill of every level, the whole sign-off of bin_slice, hawkfish and hawkfish_eco1, and the project's own checks (those below, the spare report and the survivor proofs) on the frozen and on the ECO'd top; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level from a clean checkout to GDS, ECO 1 on the top, the fill of every level, the whole sign-off of bin_slice, hawkfish and hawkfish_eco1, and the project's own checks (those below, the spare report and the survivor proofs) on the frozen and on the ECO'd top; the same for the 125 MHz grade (`bin_slice_125mhz`, `hawkfish_125mhz`, `make grade-125mhz-checks`), the two grades' sign-offs side by side; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make grade-125mhz`, `make grade-125mhz-views` | the 125 MHz grade: its strip and its top (from the RTL with ECO 1's patch) to their filled GDS, and their abstracts, timing views and SDC per mode |
+| `make grade-125mhz-checks` | the project's checks on the 125 MHz grade: reset check, flat timing, scan shift, latency, hand-off views, floorplan check, spare report, records, timing with the fill estimate, LEF comparison with the ECO'd top and its fault case, and the grade's cell budget |
+| `make handoff-125mhz` | the 125 MHz grade's hand-off sets in `build/handoff/`, as `make handoff` |
+| `make path-classes` | the worst setup paths by cause at 8.0 ns, without and with the fill estimate, at both levels and flat (release 1.4's build by default; `PATHS_TOP`, `PATHS_SLICE` and `PATHS_FILL` name the grade's) |
 | `make eco1-sources`, `make hawkfish_eco1` | the patches in `eco/` applied to a copy of the RTL, bench and model in `build/eco1/src`, and ECO 1 on the frozen top's routed database into `build/hawkfish_eco1` (after the registers that it changes are found, `make eco1-changed-registers`) |
 | `make eco1-checks` | the project's checks on the ECO'd top |
 | `make flat-timing`, `make scan-check`, `make latency-netlist` | flat timing of both levels, scan shift through the routed netlists, and the latency of each slice in RTL and routed netlist |
@@ -177,6 +204,13 @@ The team tools, their versions and the step that each runs are listed in
 
 ## Closed and open
 
+Closed in release 1.5: the 125 MHz speed grade as a second implementation. Its strip and top
+(built from the RTL with ECO 1's patch) have their own levels, constraints per mode with the
+period set once, views, fill, sign-off configurations and project checks; the strip's repair sees
+the fill's added capacitance; the top's ECO stage repairs hold again on the extracted wires after
+taking out the tree stage's padding; the top's abstract equals the ECO'd top's; and the base
+grade's DEFs and fill are release 1.4's bit for bit (runs/speed_grade.rst, design review SG1 to
+SG4, integration notes for both grades).
 Closed in release 1.4: density. Both levels carry metal and Activ fill in their GDS, the kit's
 density rules pass in the sign-off of all three configurations, the fill keeps clear of the clock
 wires, and the flow's timing with an estimate of the fill stays positive (runs/fill.rst).
@@ -197,6 +231,11 @@ plan as built, and the kit's extra DRC rules on the top's GDS (no marker).
 
 Open:
 
+- The 125 MHz top's hold slack at the fast corner is +0.005 ns in its sign-off, on a scan path
+  (`u_input.beat_data[48]` into `u_config.threshold_copy[8]`), where the flow's own timing read
+  +0.034 ns; flat timing reads +0.033 ns. It passes, with the thinnest margin of the release.
+- The 125 MHz grade's figures with the fill are estimates, as the base grade's (below); its
+  strip's worst setup with the fill estimate is +0.123 ns on the halo shift to lane stage C.
 - Mutants: the target of at most two survivors in each set of the sign-off's draw is missed in
   the strip (4 and 4; the top has none). Six of the eight are proved, from reset inside the real
   top, to change no output, so no bench can catch them, and the other two (the window's valid
@@ -220,8 +259,9 @@ Open:
   so thinly that the 100 um reach needs 53 clusters. The spare flip-flops and their clock
   branches raise the power at the specified operating point to an estimated 13.7 mW a strip and
   63.1 mW in all, above the figures of the power goals, which are met at the workload.
-- A clean `make signoff --release` took 108 minutes, over the 90 or so aimed at: the fill stages
-  add about 18 minutes in sequence and drc and lvs take longer on the filled GDS.
+- A clean `make signoff --release` of both grades took 141 minutes (release 1.5), within the 150
+  or so aimed at for two grades; release 1.4's of the base grade alone took 108, over the 90 aimed
+  at then: the fill stages run in sequence and drc and lvs take longer on the filled GDS.
 - Timing with fill is an estimate from the fill's measured shares beside, over and under each
   layer's wires, with the fill taken as grounded (design plan, Timing with fill); no extraction
   sees the fill, and the sign-off's figures are those of the unfilled database. With the estimate
