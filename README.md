@@ -141,7 +141,7 @@ Release 1.5's own targets, the 125 MHz grade beside the base grade (runs/speed_g
 | same outline and pins as the ECO'd top | the two abstracts agree: 3600 x 1800 um, 341 pins with 389 shapes, obstruction layers; the moved-pin fault case fails | `make lef-compare-125mhz` |
 | scan shift, reset check, hand-off views, floorplan check, spare report of the grade | all pass | `make grade-125mhz-checks` |
 | `make signoff` of both grades in about 150 minutes | 141 minutes (8,473 s) on a fresh clone of commit 5d4d35e, exit 0 | runs/release_1_5.rst |
-| CI within 20 minutes with the grade's lock, design and early checks and its strip to global placement | @CI@ | `make ci` |
+| CI within 20 minutes with the grade's lock, design and early checks and its strip to global placement | .ci/run passed in 525 s (under 9 minutes) on a fresh clone of commit a38240f with an empty home | `make ci` |
 
 | slice | latency, RTL | latency, routed netlist of a696474 (`make latency-netlist`) | routed netlist, release 1.2 |
 |---|---|---|---|
