@@ -1,11 +1,11 @@
 # PATH CLASSES AT 8.0 NS
 # A strip and top timed with the 125 MHz grade's constraints, without fill and with the fill
 # estimate: the strip alone, the top alone on the strip's views, and both flat. By default these are
-# the base grade's strip and ECO'd top; PATHS_SLICE, PATHS_TOP and PATHS_FILL name the 125 MHz
+# the base grade's strip and top; PATHS_SLICE, PATHS_TOP and PATHS_FILL name the 125 MHz
 # grade's. The layouts, parasitics and views are only tested here, never made, so that a release's
 # build folder can be read without a rebuild. Run with -j2 THREADS=4 to keep two sessions of four threads.
 PATHS_DIR ?= $(BUILD)/path-classes
-PATHS_TOP ?= hawkfish_eco1
+PATHS_TOP ?= hawkfish
 PATHS_SLICE ?= bin_slice
 PATHS_FILL ?= $(BUILD)/fill-timing/fill
 PATHS_SCRIPTS := scripts/path_classes.tcl flow/common/session.tcl

@@ -18,7 +18,7 @@ $(POPPY) sim $(SIM_MODELS) -v $(SIM_CELLS) $(1) tb/hawkfish_reset_tb.sv --top ha
 endef
 
 .PHONY: reset-check reset-check-netlist reset-check-routed reset-check-fault
-reset-check:
+reset-check: sources
 	mkdir -p $(RESET_DIR)
 	$(call reset_check,$(RTL_FILES),rtl)
 	grep -q 'RESET CHECK PASS' $(RESET_DIR)/rtl.log
@@ -34,7 +34,34 @@ reset-check-routed: $(BUILD)/$(SLICE_DIR)/final.v $(BUILD)/$(TOP_DIR)/final.v
 	$(call reset_check,$^,routed)
 	grep -q 'RESET CHECK PASS' $(RESET_DIR)/routed.log
 
-reset-check-fault:
+reset-check-fault: sources
 	mkdir -p $(RESET_DIR)
-	! $(call reset_check,$(filter-out rtl/hf_merge.sv,$(RTL_FILES)) tests/cases/hf_merge_unreset.sv,fault)
+	! $(call reset_check,$(filter-out %/hf_merge.sv,$(RTL_FILES)) tests/cases/hf_merge_unreset.sv,fault)
 	grep -q 'RESET CHECK FAIL' $(RESET_DIR)/fault.log
+
+# Bench run reset_edge under hawkfish_reset_edge_tb, which emulates a reset fall that reaches two
+# synchronously reset registers of the register file at different edges, and asserts that both
+# clocked resets change only at edges of their own clock. The faulted copy, whose clocked reset
+# falls at once, must fail on both counts.
+EDGE_DIR := $(BUILD)/reset-edge$(CHECK_SUFFIX)
+BENCH_FILES = $(call design_files,$(TOP_DESIGN),["bench"]["files"])
+# design files, log, options. The bench prints BENCH PASS or BENCH FAIL, which the targets read.
+define reset_edge
+$(POPPY) sim $(SIM_MODELS) -v $(SIM_CELLS) $(1) $(BENCH_FILES) $(SRC)/tb/hawkfish_reset_edge_tb.sv --top hawkfish_reset_edge_tb \
+	  -nospecify --seed 1 +test=reset_edge $(3) > $(EDGE_DIR)/$(2).log 2>&1; grep -m 4 ERROR $(EDGE_DIR)/$(2).log; \
+	  tail -1 $(EDGE_DIR)/$(2).log
+endef
+
+.PHONY: reset-edge reset-edge-fault
+reset-edge: sources
+	mkdir -p $(EDGE_DIR)
+	$(call reset_edge,$(RTL_FILES),rtl,)
+	grep -q '^BENCH PASS' $(EDGE_DIR)/rtl.log
+
+reset-edge-fault: sources tests/cases/hf_reset_sync_unclocked.sv
+	mkdir -p $(EDGE_DIR)
+	$(call reset_edge,$(filter-out %/hf_reset_sync.sv,$(RTL_FILES)) tests/cases/hf_reset_sync_unclocked.sv,fault,+max_errors=1000000)
+	grep -q '^BENCH FAIL' $(EDGE_DIR)/fault.log
+	grep -q 'u_regs.rst_n changed to 0 between clk_axi edges' $(EDGE_DIR)/fault.log
+	grep -q 'u_config.rst_n changed to 0 between clk_core edges' $(EDGE_DIR)/fault.log
+	grep -q 's_axi_rdata 00000200, expected 00000204' $(EDGE_DIR)/fault.log

@@ -85,41 +85,6 @@ $(BUILD)/$(call level_name,$(1),$(5))/$(2).odb: $(4) flow/$(1)/$(3).tcl flow/$(1
 	  || (tail -30 $(BUILD)/$(call level_name,$(1),$(5))/logs/$(2).log; exit 1)
 endef
 
-# FUNCTIONAL ECO ON THE ROUTED TOP
-# The start is timed on its extracted wires, which the rewired pins then leave until the end is
-# extracted again: timing estimates those nets meanwhile.
-LAYPNR_ALLOW_functional_eco := --allow STA-3192
-
-# build folder, flow folder, script, inputs
-define functional_eco_stage
-$(1)/final.odb: $(4) flow/$(2)/$(3).tcl flow/$(2)/setup.tcl $(FLOW_COMMON) constraints/hawkfish_func.sdc constraints/hawkfish_ports.sdc \
-                constraints/derates.sdc tools/layout_stage.tcl
-	mkdir -p $(1)/logs
-	FLOW_THREADS=$(THREADS) FLOW_SCRIPT=flow/$(2)/$(3).tcl FLOW_CHECKS="$(STAGE_CHECKS_route)" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) $(LAYPNR_ALLOW_route) $(LAYPNR_ALLOW_functional_eco) -exit tools/layout_stage.tcl \
-	  > $(1)/logs/$(3).log 2>&1 || (tail -30 $(1)/logs/$(3).log; exit 1)
-endef
-
-# build folder, flow folder, corner. The views keep the top's name.
-define functional_eco_view_rule
-$(1)/views/hawkfish_$(3).lib: $(1)/final.def flow/$(2)/views.tcl flow/$(2)/setup.tcl flow/hawkfish/setup.tcl $(FLOW_COMMON) \
-                              constraints/hawkfish_views.sdc tools/layout_stage.tcl
-	mkdir -p $(1)/views $(1)/logs
-	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_SCRIPT=flow/$(2)/views.tcl FLOW_CHECKS="" \
-	  $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) -exit tools/layout_stage.tcl > $(1)/logs/views_$(3).log 2>&1 \
-	  || (tail -30 $(1)/logs/views_$(3).log; exit 1)
-endef
-
-# build folder, flow folder, mode
-define functional_eco_constraints_rule
-$(1)/views/hawkfish_$(3).sdc: $(1)/final.def flow/common/constraints.tcl flow/$(2)/setup.tcl flow/hawkfish/setup.tcl $(FLOW_COMMON) \
-                              constraints/hawkfish_$(3).sdc constraints/hawkfish_ports.sdc constraints/derates.sdc tools/layout_stage.tcl
-	mkdir -p $(1)/views $(1)/logs
-	FLOW_THREADS=$(THREADS) FLOW_BLOCK=hawkfish FLOW_SETUP=$(2) FLOW_MODE=$(3) FLOW_CORNER=slow FLOW_SCRIPT=flow/common/constraints.tcl \
-	  FLOW_CHECKS="" $(LAYPNR) $(LAYPNR_FLAGS) $(LAYPNR_ALLOW_hawkfish) -exit tools/layout_stage.tcl > $(1)/logs/constraints_$(3).log 2>&1 \
-	  || (tail -30 $(1)/logs/constraints_$(3).log; exit 1)
-endef
-
 # block, view script, corner, grade. The views keep the block's name.
 define view_rule
 $(BUILD)/$(call level_name,$(1),$(4))/views/$(1)_$(3).lib: $(BUILD)/$(call level_name,$(1),$(4))/final.def flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) \
@@ -168,36 +133,3 @@ $(BUILD)/equivalence-$(1)/verdict.txt: $(2) $(BUILD)/synth-$(1)/netlist.v tools/
 	  status=$$$$?; tail -5 eqcheck.log; echo "eqcheck exit $$$$status" > verdict.txt; exit $$$$status
 endef
 
-# REGISTERS CHANGED BY ECO 1
-# The patched top's netlist against the frozen RTL. The checker must find them different (exit 1)
-# and trace the difference to one point, the commit acknowledge's next state.
-ECO1_CHANGED ?= $(BUILD)/eco1/changed
-ECO1_SYNTH ?= $(BUILD)/synth-hawkfish_eco1
-TOP_BOX_LIBS := $(BUILD)/bin_slice/views/bin_slice_slow.lib
-
-$(ECO1_CHANGED)/verdict.txt: $(ECO1_SYNTH)/netlist.v $(BUILD)/synth-hawkfish/files.f $(TOP_BOX_LIBS) tools/equivalence_job.sh
-	rm -rf $(ECO1_CHANGED)
-	mkdir -p $(ECO1_CHANGED)/in
-	$(GATESYN) ref --top hawkfish $(foreach lib,$(SLOW_LIBS) $(TOP_BOX_LIBS),--lib $(lib)) --blackbox bin_slice --remove-port scan_out \
-	  --threads $(THREADS) -o $(ECO1_CHANGED)/in/reference.v $$(cat $(BUILD)/synth-hawkfish/files.f) > $(ECO1_CHANGED)/reference.log 2>&1 \
-	  || (tail -20 $(ECO1_CHANGED)/reference.log; exit 1)
-	cp -r $(ECO1_SYNTH)/stages $(ECO1_CHANGED)/in/stages
-	python3 tools/remove_ports.py scan_out < $(ECO1_SYNTH)/netlist.v > $(ECO1_CHANGED)/in/netlist.v
-	sh tools/equivalence_job.sh hawkfish "$(TYPICAL_LIBS) $(abspath $(BUILD)/bin_slice/views/bin_slice_typ.lib)" "clk_core clk_axi" \
-	  $(THREADS) $(EQUIVALENCE_WALL_S) > $(ECO1_CHANGED)/job.yaml
-	cd $$(realpath $(ECO1_CHANGED)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; echo "eqcheck exit $$status" > status.txt; test $$status -eq 1
-	grep -E 'Verdict|diagnosis' $(ECO1_CHANGED)/eqcheck.log | sed 's/^.*\[eqcheck\] //' > $(ECO1_CHANGED)/changed.txt
-	cat $(ECO1_CHANGED)/changed.txt
-	grep -q '^diagnosis: points that differ, with registers paired by name or behaviour (1):' $(ECO1_CHANGED)/changed.txt
-	grep -q '^diagnosis: suspect: u_config.commit_ack' $(ECO1_CHANGED)/changed.txt
-	mv $(ECO1_CHANGED)/status.txt $@
-
-.PHONY: eco1-changed-registers eco1-changed-registers-fault
-eco1-changed-registers: $(ECO1_CHANGED)/verdict.txt
-
-# The frozen netlist in place of the patched one must fail: nothing differs.
-eco1-changed-registers-fault: $(BUILD)/synth-hawkfish/netlist.v
-	! $(MAKE) --no-print-directory ECO1_CHANGED=$(BUILD)/eco1/changed-fault ECO1_SYNTH=$(BUILD)/synth-hawkfish \
-	  $(BUILD)/eco1/changed-fault/verdict.txt > $(BUILD)/eco1/changed-fault.log 2>&1
-	grep 'eqcheck exit 0' $(BUILD)/eco1/changed-fault/status.txt
