@@ -6,15 +6,14 @@ include tools/tools.mk
 
 # The levels whose project checks run: the top's design description, the build folders of the strip
 # and the top, the names of the constraints that the checks time each with (constraints/NAME_func.sdc
-# and NAME_views.sdc), and the suffix of the checks' folders. The ECO'd top runs them with
-# TOP_DESIGN=hawkfish_eco1 TOP_DIR=hawkfish_eco1 CHECK_SUFFIX=-eco1, the 125 MHz grade with GRADE_125_CHECKS.
+# and NAME_views.sdc), and the suffix of the checks' folders. The 125 MHz grade runs them with
+# GRADE_125_CHECKS.
 TOP_DESIGN ?= hawkfish
 SLICE_DIR ?= bin_slice
 TOP_DIR ?= hawkfish
 SLICE_SDC ?= bin_slice
 TOP_SDC ?= hawkfish
 CHECK_SUFFIX ?=
-ECO1_DIR := $(BUILD)/hawkfish_eco1
 
 .PHONY: all synth bin_slice hawkfish views pictures equivalence check-floorplan check-floorplan-placed check-floorplan-fault check-floorplan-spare-fault check-floorplan-top check-floorplan-top-fault check-floorplan-final ci-flow clean-layout
 all: hawkfish
@@ -75,6 +74,7 @@ SLICE_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/bin_slice/views/bin_slice
 views: $(SLICE_VIEWS)
 
 # TOP LAYOUT
+# From the patched sources (PATCHED SOURCES below) on the strip's views.
 $(eval $(call layout_stage,hawkfish,1_floorplan,floorplan,$(BUILD)/synth-hawkfish/netlist.v $(SLICE_VIEWS)))
 $(eval $(call layout_stage,hawkfish,2_pdn,pdn,$(BUILD)/hawkfish/1_floorplan.odb))
 $(eval $(call layout_stage,hawkfish,3_scan,scan,$(BUILD)/hawkfish/2_pdn.odb))
@@ -91,8 +91,8 @@ hawkfish: $(BUILD)/hawkfish/final.gds
 
 # 125 MHZ GRADE
 # The same RTL, outline, pins and SRAMs at clk_core 8.0 ns, as a second implementation. Its strip is
-# laid out again, and its top is built from the RTL with ECO 1's patch on that strip's views. No
-# file of this grade enters a build of the base grade.
+# laid out again, and its top is built from the patched sources on that strip's views. No file of
+# this grade enters a build of the base grade.
 GRADE_125 := 125mhz
 SLICE_125 := $(BUILD)/bin_slice_125mhz
 TOP_125 := $(BUILD)/hawkfish_125mhz
@@ -172,13 +172,9 @@ $(HANDOFF_DIR_OUT)/$(2)/MANIFEST: $(BUILD)/$(2)/filled.gds $(BUILD)/$(2)/views/$
 endef
 $(eval $(call handoff_set,bin_slice,bin_slice))
 $(eval $(call handoff_set,hawkfish,hawkfish))
-$(eval $(call handoff_set,hawkfish,hawkfish_eco1))
 
-# The strip and the ECO'd top are the set for integration; handoff-frozen gives release 1.2's top.
-.PHONY: handoff handoff-frozen
-handoff: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish_eco1/MANIFEST
-	cat $^
-handoff-frozen: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish/MANIFEST
+.PHONY: handoff
+handoff: $(HANDOFF_DIR_OUT)/bin_slice/MANIFEST $(HANDOFF_DIR_OUT)/hawkfish/MANIFEST
 	cat $^
 
 # The 125 MHz grade's set: its strip with the grade's port budgets, and its top.
@@ -215,9 +211,8 @@ $(DENSITY_DIR)/$(1)_$(3).txt: $(BUILD)/$(1)/$(3).gds scripts/density_figures.py
 endef
 $(eval $(call density_rule,bin_slice,bin_slice,filled))
 $(eval $(call density_rule,hawkfish,hawkfish,filled))
-$(eval $(call density_rule,hawkfish_eco1,hawkfish,filled))
 .PHONY: density-figures
-density-figures: $(foreach block,bin_slice hawkfish hawkfish_eco1,$(DENSITY_DIR)/$(block)_filled.txt)
+density-figures: $(foreach block,bin_slice hawkfish,$(DENSITY_DIR)/$(block)_filled.txt)
 
 # PICTURES
 # The TopMetal1 and TopMetal2 straps (GDS layers 126 and 134) are left out of the pictures.
@@ -228,17 +223,11 @@ runs/%_layout.png: $(BUILD)/%/final.gds scripts/layout_picture.py
 runs/%_spares.png: $(BUILD)/%/final.gds $(BUILD)/%/final.def scripts/spare_picture.py
 	klayout -zz -r scripts/spare_picture.py -rd gds=$< -rd spares_def=$(BUILD)/$*/final.def \
 	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200 -rd show="1 189"
-# The cells that ECO 1 changed or used, each outlined in its own colour and numbered, in a window
-# round them with a legend below.
-ECO1_CELLS := u_config.commit_ack$$_SDFF_PP0_ u_config._0918_ u_config._0917_ spare_input_6_nand2 spare_input_6_tielo
-runs/hawkfish_eco1_change.png: $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.def scripts/eco_picture.py
-	klayout -zz -r scripts/eco_picture.py -rd gds=$< -rd def=$(ECO1_DIR)/final.def -rd 'cells=$(ECO1_CELLS)' \
-	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=480 -rd margin=8 -rd hide="126 134 1 5"
 # Fill round the south-east corner of the strip's first SRAM: Metal3 and Activ, drawn and fill.
 runs/bin_slice_fill.png: $(BUILD)/bin_slice/filled.gds scripts/fill_picture.py
 	klayout -zz -r scripts/fill_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=600 \
 	  -rd span=60 -rd show="30/0 30/22 1/0 1/22"
-pictures: runs/bin_slice_125mhz_layout.png runs/bin_slice_fill.png runs/hawkfish_eco1_change.png runs/bin_slice_layout.png runs/hawkfish_layout.png runs/bin_slice_spares.png runs/hawkfish_spares.png
+pictures: runs/bin_slice_125mhz_layout.png runs/bin_slice_fill.png runs/bin_slice_layout.png runs/hawkfish_layout.png runs/bin_slice_spares.png runs/hawkfish_spares.png
 
 # EQUIVALENCE
 $(eval $(call equivalence_rules,bin_slice,$(BUILD)/bin_slice/4_global.v,clk))
@@ -309,12 +298,11 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-signoff ci-early signoff
-ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault ci-early ci-early-125mhz
+ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault reset-edge reset-edge-fault ci-early ci-early-125mhz
 
-ci-signoff: eco1-sources
+ci-signoff: sources
 	$(SIGNOFF) run signoff/hawkfish.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish
 	$(SIGNOFF) run signoff/bin_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bin_slice
-	$(SIGNOFF) run signoff/hawkfish_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish_eco1
 	$(SIGNOFF) run signoff/bin_slice_125mhz.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bin_slice_125mhz
 	$(SIGNOFF) run signoff/hawkfish_125mhz.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish_125mhz
 
@@ -332,7 +320,7 @@ ci-early-125mhz: $(SLICE_125)/4_global.odb $(BUILD)/synth-hawkfish_125mhz/netlis
 # Every level from its sources to GDS, the sign-off of each, then the project's own checks.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-FILLED := $(foreach block,bin_slice hawkfish hawkfish_eco1,$(BUILD)/$(block)/filled.gds)
+FILLED := $(foreach block,bin_slice hawkfish,$(BUILD)/$(block)/filled.gds)
 .PHONY: fill
 fill: $(FILLED)
 
@@ -340,83 +328,53 @@ fill: $(FILLED)
 SIGNOFF_PAIR_CORES ?= 7
 
 .PHONY: signoff-base signoff-125mhz
-signoff: bin_slice views hawkfish hawkfish_eco1 eco1-views fill grade-125mhz grade-125mhz-views
+signoff: bin_slice views hawkfish top-views fill grade-125mhz grade-125mhz-views
 	$(MAKE) -j2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-base signoff-125mhz
-	$(MAKE) reset-check reset-check-netlist flat-timing scan-check latency-netlist handoff-check handoff-check-fault \
-	  cell-budget cell-budget-fault spare-report spare-report-fault scan-offchain-fault survivor-proofs records \
-	  fill-timing fill-timing-fault
-	$(MAKE) eco1-checks
+	$(MAKE) reset-check reset-check-netlist reset-check-routed reset-edge reset-edge-fault flat-timing scan-check latency-netlist handoff-check \
+	  handoff-check-fault check-floorplan-final cell-budget cell-budget-fault spare-report spare-report-fault \
+	  scan-offchain-fault survivor-proofs records fill-timing fill-timing-fault
 	$(MAKE) grade-125mhz-checks
 
 signoff-base:
 	$(SIGNOFF) run signoff/bin_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/hawkfish.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/hawkfish_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-125mhz:
 	$(SIGNOFF) run signoff/bin_slice_125mhz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/hawkfish_125mhz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The project's checks on the ECO'd top, which is the one handed off.
-ECO1_CHECKS := TOP_DESIGN=hawkfish_eco1 TOP_DIR=hawkfish_eco1 CHECK_SUFFIX=-eco1
-.PHONY: eco1-views eco1-checks
-eco1-views: $(foreach corner,slow typ fast,$(ECO1_DIR)/views/hawkfish_$(corner).lib) $(ECO1_DIR)/views/hawkfish.lef \
-            $(foreach mode,func shift,$(ECO1_DIR)/views/hawkfish_$(mode).sdc)
-eco1-checks: eco1-changed-registers-fault
-	$(MAKE) $(ECO1_CHECKS) reset-check reset-check-netlist reset-check-routed flat-timing scan-check latency-netlist \
-	  handoff-check check-floorplan-final eco1-records front-end-check front-end-check-fault
-	python3 scripts/cell_budget.py $(BUILD)/signoff/bin_slice $(BUILD)/signoff/hawkfish_eco1 $(CELL_BUDGET)
+# The top's abstract, timing views and constraints per mode, as handed off.
+.PHONY: top-views
+top-views: $(HANDOFF_VIEWS) $(foreach mode,func shift,$(BUILD)/hawkfish/views/hawkfish_$(mode).sdc)
 
 # The project's checks on the 125 MHz grade, with its own cell budget, fill timing of its strip and
-# top in a folder of their own, and its top's abstract held to the ECO'd top's outline and pins.
+# top in a folder of their own, and its top's abstract held to the base grade's outline and pins.
 GRADE_125_CHECKS := SLICE_DIR=bin_slice_125mhz TOP_DIR=hawkfish_125mhz TOP_DESIGN=hawkfish_125mhz CHECK_SUFFIX=-125mhz \
                     SLICE_SDC=bin_slice_125mhz TOP_SDC=hawkfish_125mhz
 CELL_BUDGET_125MHZ := --placed-max 106650 --delay-max 150
 .PHONY: grade-125mhz-checks
-grade-125mhz-checks: eco1-sources
-	$(MAKE) $(GRADE_125_CHECKS) reset-check reset-check-netlist reset-check-routed flat-timing scan-check latency-netlist \
+grade-125mhz-checks: sources
+	$(MAKE) $(GRADE_125_CHECKS) reset-check reset-check-netlist reset-check-routed reset-edge flat-timing scan-check latency-netlist \
 	  handoff-check check-floorplan-final spare-report records
 	$(MAKE) $(GRADE_125_CHECKS) FILL_TOPS=hawkfish_125mhz fill-timing
 	$(MAKE) lef-compare-125mhz lef-compare-125mhz-fault
 	$(MAKE) $(GRADE_125_CHECKS) CELL_BUDGET="$(CELL_BUDGET_125MHZ)" cell-budget
 
-# The two grades must fit one place in the chip: the 125 MHz top's abstract against the ECO'd top's.
-LEF_ECO1 := $(ECO1_DIR)/views/hawkfish.lef
+# The two grades must fit one place in the chip: the 125 MHz top's abstract against the base grade's.
+LEF_BASE := $(BUILD)/hawkfish/views/hawkfish.lef
 LEF_125MHZ := $(BUILD)/hawkfish_125mhz/views/hawkfish.lef
 .PHONY: lef-compare-125mhz lef-compare-125mhz-fault
-lef-compare-125mhz: $(LEF_ECO1) $(LEF_125MHZ) scripts/compare_lef.py
-	python3 scripts/compare_lef.py $(LEF_ECO1) $(LEF_125MHZ)
+lef-compare-125mhz: $(LEF_BASE) $(LEF_125MHZ) scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(LEF_BASE) $(LEF_125MHZ)
 
-# The comparison must fail on a copy of the ECO'd top's abstract with pin hist_out_valid moved, and name it alone.
-lef-compare-125mhz-fault: $(LEF_ECO1) scripts/compare_lef.py tests/cases/lef_pin_moved.py
+# The comparison must fail on a copy of the base grade's abstract with pin hist_out_valid moved, and name it alone.
+lef-compare-125mhz-fault: $(LEF_BASE) scripts/compare_lef.py tests/cases/lef_pin_moved.py
 	mkdir -p $(BUILD)/checks
-	python3 tests/cases/lef_pin_moved.py hist_out_valid < $(LEF_ECO1) > $(BUILD)/checks/lef_pin_moved.lef
-	! python3 scripts/compare_lef.py $(LEF_ECO1) $(BUILD)/checks/lef_pin_moved.lef > $(BUILD)/checks/lef_compare_fault.log
+	python3 tests/cases/lef_pin_moved.py hist_out_valid < $(LEF_BASE) > $(BUILD)/checks/lef_pin_moved.lef
+	! python3 scripts/compare_lef.py $(LEF_BASE) $(BUILD)/checks/lef_pin_moved.lef > $(BUILD)/checks/lef_compare_fault.log
 	grep '^FAIL' $(BUILD)/checks/lef_compare_fault.log
 	test $$(grep -c '^FAIL pin hist_out_valid: shape Metal[0-9] ' $(BUILD)/checks/lef_compare_fault.log) -eq 2
 	test $$(grep -c '^FAIL' $(BUILD)/checks/lef_compare_fault.log) -eq 2
-
-# FRONT END OF THE ECO'D TOP
-# A metal-only ECO leaves every device layer, its fill and every placed cell of the frozen top as
-# they were. The filled GDS files are compared, so that the fill's front-end shapes count too.
-FRONT_END_FROZEN ?= $(BUILD)/hawkfish/filled.gds
-FRONT_END_ECO ?= $(ECO1_DIR)/filled.gds
-compare_front_end = klayout -zz -r scripts/compare_front_end.py -rd a=$(1) -rd b=$(2) -rd top=hawkfish -rd threads=$(THREADS)
-
-.PHONY: front-end-check front-end-check-fault
-front-end-check: $(FRONT_END_FROZEN) $(FRONT_END_ECO) scripts/compare_front_end.py
-	$(call compare_front_end,$(FRONT_END_FROZEN),$(FRONT_END_ECO))
-
-# The check must fail on a copy of the ECO'd top with one Activ fill shape moved by 0.5 um.
-front-end-check-fault: $(FRONT_END_FROZEN) $(FRONT_END_ECO) scripts/compare_front_end.py tests/cases/front_end_fault.py
-	mkdir -p $(BUILD)/checks
-	klayout -zz -r tests/cases/front_end_fault.py -rd a=$(FRONT_END_FROZEN) -rd b=$(FRONT_END_ECO) -rd top=hawkfish \
-	  -rd out_a=$(BUILD)/checks/front_end_fault_frozen.gds -rd out_b=$(BUILD)/checks/front_end_fault_eco.gds
-	! $(call compare_front_end,$(BUILD)/checks/front_end_fault_frozen.gds,$(BUILD)/checks/front_end_fault_eco.gds) \
-	  > $(BUILD)/checks/front_end_fault.log 2>&1
-	grep -E '^Activ fill +1/22 .* differs$$' $(BUILD)/checks/front_end_fault.log
-	grep -q '^FRONT END CHECK FAIL: Activ fill 1/22$$' $(BUILD)/checks/front_end_fault.log
-
 
 # CELL BUDGET AND RECORDS
 # Placed and delay cells of the whole design against the targets of release 1.1, from both levels'
@@ -465,12 +423,6 @@ spare-report-fault: $(BUILD)/bin_slice/final.def scripts/spare_report.py tests/c
 	grep -q 'region lanes holds no mux2' $(BUILD)/checks/spare_fault.log
 	grep -q 'spare_write_0_nand2/B is floating' $(BUILD)/checks/spare_fault.log
 
-.PHONY: eco1-records
-eco1-records:
-	mkdir -p $(RECORDS_DIR)
-	python3 scripts/power_record.py $(BUILD)/signoff/hawkfish_eco1 > $(RECORDS_DIR)/power_hawkfish_eco1.rst
-	python3 scripts/cell_accounting.py $(BUILD)/signoff/hawkfish_eco1 > $(RECORDS_DIR)/cells_hawkfish_eco1.rst
-
 records:
 	mkdir -p $(RECORDS_DIR)
 	for block in $(SLICE_DIR) $(TOP_DIR); do \
@@ -493,54 +445,30 @@ eco-round-%:
 	test -s $(BUILD)/$*/final.odb
 	$(MAKE) -W $(BUILD)/$*/7_route.odb $(BUILD)/$*/final.gds
 
-# FUNCTIONAL ECO 1
-# The patches in eco/ applied to a copy of the RTL, the bench and the model. The frozen sources stay as
-# they are, so that the released top still rebuilds from them.
-ECO1_SRC := $(BUILD)/eco1/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+# PATCHED SOURCES
+# The patches in eco/ applied to a copy of the RTL, the bench and the model, in name order: ECO 1's
+# commit handshake and the clocked resets. rtl/, tb/ and model/ stay as released; both grades' tops
+# and their benches take the copy.
+SRC := $(BUILD)/src
+SRC_PATCHES := $(sort $(wildcard eco/*.patch))
 
-$(ECO1_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO1_PATCHES)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -p1 -F0 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+$(SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(SRC_PATCHES)
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r rtl tb model $(SRC)/
+	for patch in $(SRC_PATCHES); do patch -p1 -F0 -d $(SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
-.PHONY: eco1-sources
-eco1-sources: $(ECO1_SRC)/applied
-$(shell python3 -c 'import json; d = json.load(open("designs/hawkfish_eco1.json")); print(" ".join(d["files"] + d["bench"]["files"]))'): $(ECO1_SRC)/applied ;
-
-# The patched top, synthesized as the frozen one was.
-$(eval $(call synthesis_rules,hawkfish_eco1,$(BUILD)/bin_slice/views/bin_slice_slow.lib,$(BUILD)/bin_slice/views/bin_slice.lef,bin_slice,hawkfish))
-
-# ECO 1 ON THE ROUTED TOP
-# The frozen top as make rebuilds it must be release 1.2's, or the edits would land on other cells.
-
-$(ECO1_DIR)/start.ok: $(BUILD)/hawkfish/final.def eco/release_1_2.sha256
-	mkdir -p $(ECO1_DIR)
-	sha256sum -c eco/release_1_2.sha256
-	touch $@
-
-$(eval $(call functional_eco_stage,$(ECO1_DIR),hawkfish_eco1,eco1,$(ECO1_DIR)/start.ok $(ECO1_CHANGED)/verdict.txt $(BUILD)/synth-hawkfish_eco1/netlist.v flow/hawkfish/setup.tcl))
-$(ECO1_DIR)/final.def: $(ECO1_DIR)/final.odb
-	test -s $@
-$(eval $(call stream_rule,hawkfish_eco1,$(SRAM_LEFS) $(BUILD)/bin_slice/views/bin_slice.lef,$(BUILD)/bin_slice/filled.gds $(SRAM_GDS)))
-$(eval $(call fill_rule,hawkfish_eco1,hawkfish,,))
-
-.PHONY: hawkfish_eco1
-hawkfish_eco1: $(ECO1_DIR)/final.gds
-
-# Hand-off views of the ECO'd top, one corner a session, and its constraints as timed.
-$(foreach corner,slow typ fast,$(eval $(call functional_eco_view_rule,$(ECO1_DIR),hawkfish_eco1,$(corner))))
-$(ECO1_DIR)/views/hawkfish.lef: $(ECO1_DIR)/views/hawkfish_slow.lib
-$(foreach mode,func shift,$(eval $(call functional_eco_constraints_rule,$(ECO1_DIR),hawkfish_eco1,$(mode))))
+.PHONY: sources
+sources: $(SRC)/applied
+$(shell python3 -c 'import json; d = json.load(open("designs/hawkfish.json")); print(" ".join(d["files"] + d["bench"]["files"]))'): $(SRC)/applied ;
 
 # FILL PARASITICS
 # Each level's nets with the capacitance that its metal fill adds, from the figures in its fill log.
 # A level's routed files are named here by its SPEF, which no rule remakes, so that a build is timed
 # as it stands and never rebuilt on account of a newer script. The fill log comes with the filled GDS.
 FILL_DIR := $(BUILD)/fill-timing$(CHECK_SUFFIX)
-FILL_TOPS ?= hawkfish hawkfish_eco1
+FILL_TOPS ?= hawkfish
 FILL_STACK := scripts/layer_stack.toml
 FILL_SCRIPTS := scripts/fill_spef.py scripts/corner_spef.py $(FILL_STACK)
 

@@ -19,6 +19,10 @@ source [file join [file dirname [info script]] hawkfish_ports.sdc]
 set reset_ports [get_ports {rst_core_n rst_axi_n}]
 set_max_delay 8.68 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+# The first flip-flop of each clocked reset copy samples its port as data: the port counts from its
+# own domain's clock, so that the path ends in a setup check, which the limit above replaces.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_axi 0.0 [get_ports rst_axi_n]
 
 # SCAN
 # The scan flip-flops check SCD whatever scan_en holds, so the chain ports are timed here too.

@@ -1,22 +1,22 @@
 {
   "top": "hawkfish",
   "files": [
-    "rtl/hf_clock_gate.sv",
-    "rtl/hf_reset_sync.sv",
-    "rtl/hf_sram_512x16.sv",
-    "rtl/hf_sram_512x64.sv",
-    "rtl/bs_lane.sv",
-    "rtl/bs_kernel.sv",
-    "rtl/bs_window.sv",
-    "rtl/bs_hist_buffer.sv",
-    "rtl/bin_slice.sv",
-    "rtl/hf_input.sv",
-    "rtl/hf_seed_detect.sv",
-    "rtl/hf_seed_buffer.sv",
-    "rtl/hf_regs.sv",
-    "rtl/hf_config.sv",
-    "rtl/hf_merge.sv",
-    "rtl/hawkfish.sv"
+    "build/src/rtl/hf_clock_gate.sv",
+    "build/src/rtl/hf_reset_sync.sv",
+    "build/src/rtl/hf_sram_512x16.sv",
+    "build/src/rtl/hf_sram_512x64.sv",
+    "build/src/rtl/bs_lane.sv",
+    "build/src/rtl/bs_kernel.sv",
+    "build/src/rtl/bs_window.sv",
+    "build/src/rtl/bs_hist_buffer.sv",
+    "build/src/rtl/bin_slice.sv",
+    "build/src/rtl/hf_input.sv",
+    "build/src/rtl/hf_seed_detect.sv",
+    "build/src/rtl/hf_seed_buffer.sv",
+    "build/src/rtl/hf_regs.sv",
+    "build/src/rtl/hf_config.sv",
+    "build/src/rtl/hf_merge.sv",
+    "build/src/rtl/hawkfish.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,9 +46,9 @@
   "bench": {
     "top": "hawkfish_tb",
     "files": [
-      "model/hf_model.sv",
-      "tb/hawkfish_tb_pkg.sv",
-      "tb/hawkfish_tb.sv"
+      "build/src/model/hf_model.sv",
+      "build/src/tb/hawkfish_tb_pkg.sv",
+      "build/src/tb/hawkfish_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -62,11 +62,13 @@
       "+test=borders",
       "+test=halo",
       "+test=tables",
-      "+test=beats"
+      "+test=beats",
+      "+test=commit_reset",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/hf_model.sv",
+  "model": "build/src/model/hf_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

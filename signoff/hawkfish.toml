@@ -107,16 +107,16 @@ density = true
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stages"]
+to = ["u_core_reset.stages", "u_core_reset.clocked"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the core domain's two-flop synchronizer"
+reason = "asserted asynchronously and released through the core domain's two-flop synchronizer; its clocked copy, for the registers that take it synchronously, passes both edges through two flip-flops without a clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_axi_n"]
-to = ["u_axi_reset.stages"]
+to = ["u_axi_reset.stages", "u_axi_reset.clocked"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the AXI domain's two-flop synchronizer"
+reason = "asserted asynchronously and released through the AXI domain's two-flop synchronizer; its clocked copy, for the registers that take it synchronously, passes both edges through two flip-flops without a clear"
 
 [[allow]]
 what = "unread_input"
@@ -128,3 +128,10 @@ reason = "every register is 32 bits wide, so the byte address bits below the wor
 [[goal]]
 figure = "power_mw"
 max = 59.0
+
+# FAULTS
+# The bench run of the clocked resets must fail on sources whose clocked reset falls at once.
+[[fault]]
+patch = "tests/faults/reset_unclocked.patch"
+build = "make sources"
+fails = "bench:run/test=reset_edge"

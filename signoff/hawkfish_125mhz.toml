@@ -109,16 +109,16 @@ density = true
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stages"]
+to = ["u_core_reset.stages", "u_core_reset.clocked"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the core domain's two-flop synchronizer"
+reason = "asserted asynchronously and released through the core domain's two-flop synchronizer; its clocked copy, for the registers that take it synchronously, passes both edges through two flip-flops without a clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_axi_n"]
-to = ["u_axi_reset.stages"]
+to = ["u_axi_reset.stages", "u_axi_reset.clocked"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the AXI domain's two-flop synchronizer"
+reason = "asserted asynchronously and released through the AXI domain's two-flop synchronizer; its clocked copy, for the registers that take it synchronously, passes both edges through two flip-flops without a clear"
 
 [[allow]]
 what = "unread_input"
@@ -132,8 +132,8 @@ figure = "power_mw"
 max = 64.0
 
 # FAULTS
-# The top takes ECO 1's fix in its logic: the bench run of the fix must fail on the frozen RTL.
+# The bench run of the clocked resets must fail on sources whose clocked reset falls at once.
 [[fault]]
-patch = "tests/faults/grade125_frozen_rtl.patch"
-build = "make eco1-sources"
-fails = "bench:run/test=commit_reset"
+patch = "tests/faults/reset_unclocked.patch"
+build = "make sources"
+fails = "bench:run/test=reset_edge"

@@ -122,13 +122,19 @@ proc driven_by_tie {inst pin} {
     return 0
 }
 
+# A synchronizer's first stage: its D is tied, or it samples a reset input in a reset synchronizer.
+proc first_stage {inst} {
+    if {[driven_by_tie $inst D]} { return 1 }
+    return [regexp {_reset\.clocked\\?\[0\\?\]} [$inst getName]]
+}
+
 # Joins the flip-flops from the scan input port to the scan output port, in the order given.
 proc stitch_chain {index insts} {
     if {![llength $insts]} {
         error "scan: chain $index has no flip-flops"
     }
-    # A synchronizer's first stage loads a constant, and must not end a chain.
-    if {[driven_by_tie [lindex $insts end] D]} {
+    # No chain ends on a synchronizer's first stage.
+    for {set moved 0} {$moved < [llength $insts] && [first_stage [lindex $insts end]]} {incr moved} {
         set insts [linsert [lrange $insts 0 end-1] 0 [lindex $insts end]]
     }
     set previous [port_net "scan_in\[$index\]"]
