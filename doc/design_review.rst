@@ -62,7 +62,7 @@ are in runs/.
    * - R8
      - high
      - A start of frame in cycle 1 or 2 after a core reset is dropped with no flag, and the whole frame is lost.
-     - The first accepted edge is given (edge 3); ignored beats set STATUS.DROPPED.
+     - The first accepted edge is given (edge 3); the ignored frame's later beats set STATUS.DROPPED.
      - Bench ``resets``: start of frame at edges 1, 2 and 3 after release.
    * - R9
      - medium
@@ -107,8 +107,8 @@ are in runs/.
    * - S4
      - medium
      - An asynchronous reset of one domain changes registers that the other domain samples inside its setup window.
-     - Registers read by the other domain take the synchronized reset synchronously, so their change falls on a clock edge and is timed.
-     - Sign-off crossings (reset scheme) and timing of the clk_axi to clk_core paths; bench ``resets``.
+     - Registers read by the other domain take a clocked copy of the reset synchronously, the reset input through two flip-flops of their own clock without a clear, so both edges fall on a clock edge, all of them change at one edge, and the paths are timed.
+     - Sign-off crossings (reset scheme) and timing of the clk_axi to clk_core paths; bench ``resets`` and ``reset_edge``.
    * - S5
      - medium
      - A restart after an input error, while rows still leave, either loses those rows or runs two schedules into the single-port SRAMs.

@@ -58,7 +58,7 @@ Clocks
 
 * ``clk_core`` enters on the west edge at 115.2 MHz (8.68 ns), or 125 MHz (8.0 ns) in the 125 MHz
   grade. ``clk_axi`` enters on the south edge and must be ``clk_core`` divided by two outside the
-  block, with rising edges aligned at the block's pins.
+  block, with 50% duty and rising edges aligned at the block's pins.
   The block times the two clocks together, with no exception between them.
 * The clock ports may be skewed within the hold slack of the crossings. On the release 1.1 layout
   (``make flat-timing``) the worst hold slack from ``clk_axi`` to ``clk_core`` registers is

@@ -31,7 +31,8 @@ hist_out_sof           out     1      clk_core  markers, as at the input
 hist_out_sol           out     1      clk_core
 hist_out_eol           out     1      clk_core
 hist_out_eof           out     1      clk_core
-clk_axi                in      1                register clock, clk_core / 2, rising edges aligned
+clk_axi                in      1                register clock, clk_core / 2 with 50% duty, rising
+                                                 edges aligned
 rst_axi_n              in      1                register reset, active low, asynchronous assertion
 s_axi_aw*              in/out         clk_axi   awaddr[11:0], awvalid, awready
 s_axi_w*               in/out         clk_axi   wdata[31:0], wstrb[3:0], wvalid, wready
@@ -109,8 +110,8 @@ is a raster error at the edge where it is seen:
   start or an extra beat;
 * a marker that differs from the rule above on a beat, including a start of frame inside a frame.
 
-A start-of-frame beat with a wrong marker besides ``hist_in_sof`` is accepted as a start of frame
-and is then a raster error in line 0.
+A start-of-frame beat with a wrong marker besides ``hist_in_sof`` starts a frame and is then a
+raster error in line 0.
 
 A raster error sets ``STATUS.RASTER_ERR`` and ends the frame. The rows that were complete (all
 2,048 beats accepted) still leave on schedule: if the error is seen in line e at or before its
@@ -119,16 +120,18 @@ Line e's beats after the error are not accepted, and its seeds recorded before t
 still used for the windows of the last rows. Output pixels whose window reaches such a row use
 exactly the seeds of the pixels whose eight beats were all accepted.
 
-After the end of a frame, for two further line periods (the flush), the timer produces the last
-two rows. The block becomes idle LP edges after the start of the second flush line, that is at
-edge n0 + (H + 2) x LP for a frame of H complete rows. Any beat with ``hist_in_valid`` high during
-the flush is a raster error and is not accepted, so a start of frame that arrives before the
-block is idle is refused and its frame is lost. The input is ignored until the next start of frame
-that is accepted.
+After the end of a frame, for two further line periods (the flush), the timer produces the last two
+rows. The block becomes idle LP edges after the start of the second flush line, that is at edge n0 +
+(H + 2) x LP for a frame of H complete rows. From the end of a frame until the block is idle, any
+beat with ``hist_in_valid`` high is a raster error and is not accepted, so a start of frame that
+arrives before the block is idle is refused and its frame is lost. The input is ignored until the
+next start of frame that is accepted.
 
-A beat that is not accepted sets ``STATUS.DROPPED``. This covers beats during the flush, beats
-after a raster error, and beats while idle that do not start a frame (for example the rest of a
-frame whose start was lost during a core reset).
+A beat that is not accepted sets ``STATUS.DROPPED``. This covers beats from the end of a frame until
+the block is idle, beats after a raster error, and beats while idle that do not start a frame (for
+example the rest of a frame whose start was lost during a core reset). A beat that is itself a
+raster error is not accepted and also sets DROPPED, a start-of-frame beat with a wrong marker
+included.
 
 Seeds and correction
 ~~~~~~~~~~~~~~~~~~~~
@@ -232,17 +235,18 @@ the phase of ``clk_axi``:
   reset. ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy, or stays low if it
   has already fallen, also while the reset is held. The core runs its reset tables (below).
 
-A reset that acts at n0 + 2 clears ``COMMIT_DONE`` one core cycle after the copy set it. A STATUS
-read, and ``irq`` where ``IRQ_ENABLE[0]`` is set, see the bit only if n0 + 2 is a ``clk_axi`` edge,
-and ``irq`` is then high for one ``clk_axi`` cycle.
+A reset that acts at edge a after the copy edge leaves the ``COMMIT_DONE`` that the copy set until
+the status bits' reset edge, a + 2 or a + 3 (see Resets). A STATUS read loaded at a ``clk_axi`` edge
+from n0 + 2 up to that edge sees the bit, and ``irq``, where ``IRQ_ENABLE[0]`` is set, is high for
+at least one ``clk_axi`` cycle.
 
-Software therefore needs only STATUS after a core reset. While ``COMMIT_PENDING`` reads 1 the
-commit is either waiting for its start of frame or finishing, and table and COMMIT writes are
-refused in both cases. Once it reads 0, ``DEFAULTS`` reads 1 exactly when the core runs its reset
-tables, and software then writes COMMIT again, since the register file still holds its tables.
-We chose to let a commit that has been copied finish rather than stay pending, because
-``COMMIT_PENDING`` then never rises again after software has seen it fall, and table writes are
-refused for the same time with or without a reset.
+Software therefore needs only STATUS after a core reset. While ``COMMIT_PENDING`` reads 1 the commit
+is either waiting for its start of frame or finishing, and table and COMMIT writes are refused in
+both cases. Once it reads 0, ``DEFAULTS`` reads 1 exactly when the core runs its reset tables, in a
+read loaded after the status bits' reset edge (see Resets), and software then writes COMMIT again,
+since the register file still holds its tables. We chose to let a commit that has been copied finish
+rather than stay pending, because ``COMMIT_PENDING`` then never rises again after software has seen
+it fall, and table writes are refused for the same time with or without a reset.
 
 The tables of a frame are those copied at its own start of frame or earlier. After a core reset
 they are the reset values of the registers above, with ``STATUS.DEFAULTS`` set, whatever the
@@ -264,8 +268,17 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously through two flip-flops in its own
-domain. The edges after the release below count from the first rising edge of the domain's clock
-after the reset input rises, called edge 1.
+domain. It must be held low for at least two edges of its clock. The edges after the release below
+count from the first rising edge of the domain's clock after the reset input rises, called edge 1.
+
+The registers that the other domain reads take the reset synchronously, from two further
+flip-flops without a clear, so that they all change at one edge of their own clock: the table
+registers, ``COMMIT_PENDING`` and the pending status clear on the AXI side, and the STATUS bits
+COMMIT_DONE, RASTER_ERR, DROPPED, DEFAULTS and BUSY on the core side. Call edge a the first rising
+edge of the domain's clock after the reset input falls. These registers take their reset values at
+edge a + 2, or at a + 3 when the fall comes so close before edge a that the first of the two
+flip-flops samples it only at a + 1; below, this is their reset edge. They leave reset with the
+rest of the domain, so that the edges after the release are the same for all registers.
 
 Core reset alone (``rst_core_n`` low):
 
@@ -273,22 +286,31 @@ Core reset alone (``rst_core_n`` low):
   of a frame in progress are lost.
 * The input is ignored while the reset lasts and until the next accepted start of frame. A start
   of frame sampled at edge 1 or 2 after the release is ignored; from edge 3 on it is accepted.
-* The core's tables return to their reset values, ``STATUS.DEFAULTS`` is set and the other core
-  status bits clear. A commit that meets the reset is taken or finished as Commit states.
+  Beats sampled while the core is in reset, edges 1 and 2 after the release included, set no
+  status bit.
+* The core's tables return to their reset values at once. A commit that meets the reset is taken
+  or finished as Commit states.
+* At the status bits' reset edge ``STATUS.DEFAULTS`` is set and the other core status bits clear.
+  From the fall to that edge no event sets a status bit, and the bits keep their values but for
+  the clears that software writes. A STATUS read loaded at a ``clk_axi`` edge after the reset edge
+  returns the core bits' reset values; one loaded at the reset edge or before returns the values
+  from before it.
 * The register file keeps its values, except that ``COMMIT_PENDING`` falls when a copied commit
-  finishes its handshake. Reads of the core's status bits return their reset values
-  when the read is loaded at a ``clk_axi`` edge after the first ``clk_core`` edge after
-  ``rst_core_n`` falls. A read loaded at that edge itself returns the values from before it.
+  finishes its handshake.
 
 AXI reset alone (``rst_axi_n`` low):
 
-* All readies and valids fall at once, and a transfer in progress is lost. The registers return to
-  their reset values at the next ``clk_axi`` edge, and a pending commit is cancelled: the core keeps
-  the tables of its last commit. If a copy falls at that same edge it takes the values from before
-  the reset, and completes.
+* All readies and valids fall at once, and a transfer in progress is lost. ``IRQ_ENABLE`` clears
+  and ``irq`` falls at once.
+* The table registers and ``COMMIT_PENDING`` return to their reset values at their reset edge,
+  ``clk_axi`` edge a + 2 or a + 3, and a pending commit is then cancelled: the core keeps the
+  tables of its last commit. No register is written between the fall and that edge. A copy made
+  at a ``clk_core`` edge up to and including the reset edge takes the values from before the
+  reset, all of them, and completes. A status clear written before the fall is applied as usual;
+  the reset itself clears no status bit.
 * The readies rise at ``clk_axi`` edge 3 after the release, so a request presented from the first
   cycle after the release completes its handshake at edge 4.
-* ``irq`` falls. The core's status bits and the stream are not affected.
+* The core's status bits and the stream are not affected.
 
 Where requests meet
 -------------------
@@ -308,7 +330,11 @@ second start of frame during the flush           refused as a raster error, its 
 start of frame at edge 1, 2 or 3 after a core    ignored at 1 and 2, accepted at 3; the ignored frame's later
 reset                                            beats set DROPPED
 AXI request in the first cycle after AXI reset   handshake at clk_axi edge 4 after the release
-AXI reset at the edge of a copy                  the copy takes the values from before the reset
+AXI reset up to the edge of a copy               the copy takes the values from before the reset if it is made
+                                                 at or before the register file's reset edge (see Resets);
+                                                 after that edge no copy is made
+status clear written before an AXI reset         applied as written; the AXI reset itself clears no core
+                                                 status bit
 core reset acting at or before the copy edge     no copy, the commit stays pending (see Commit)
 core reset acting after the copy edge            the handshake finishes, reset tables (see Commit)
 core and AXI reset during a commit               the commit is cancelled or finished, and in both cases the

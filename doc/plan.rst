@@ -134,7 +134,8 @@ whole design nearest 77,000 cells, and both counts are reported in the run recor
 
 Wrappers: ``hf_sram_512x16`` and ``hf_sram_512x64`` tie the BIST port off, set the bit mask to all
 ones and A_DLY to 1; ``hf_clock_gate`` wraps sg13g2_slgcp_1 with its test enable on ``scan_en``;
-``hf_reset_sync`` is the two-flop reset synchronizer with its test-mode bypass.
+``hf_reset_sync`` is the two-flop reset synchronizer, with its clocked copy for the registers that
+take the reset synchronously and its test-mode bypass.
 
 Schedule
 --------
@@ -181,7 +182,8 @@ ports           time at the port       contents
 hist_*          U + 8s + k + 1         ``hist_valid`` high for an accepted beat k of input pixel s;
                                        ``hist_beat`` = k, ``hist_addr`` = {L mod 2, s},
                                        ``hist_bins`` = the slice's 24 bits of the beat
-win_*           U + 8s + 11            ``win_valid`` for one cycle in every pixel slot s = 0 to 257;
+win_*           U + 8s + 11            ``win_valid`` for one cycle in every pixel slot s = 0 to 257,
+                                       in every line slot of the frame, flush slots included;
                                        ``win_col[16i + 15 : 16i]`` = record of row L - 4 + i, column s
 ctl_*           U + 8c + k + 7         ``ctl_valid`` for output pixel (L - 2, c), c = 0 to 255, beat k;
                                        ``ctl_beat`` = k; markers as on the output stream
@@ -228,8 +230,8 @@ cycle k, need no result buffer, and keep the same output times.
 Config bus
 ~~~~~~~~~~
 
-After a commit ``hf_config`` sends 25 words to all slices on ``cfg_*``, one a cycle, starting in
-the cycle after the copy:
+After a commit ``hf_config`` sends 25 words to all slices on ``cfg_*``, one a cycle, in address
+order, 0 to 24, starting in the cycle after the copy:
 
 =========  =============================================
 cfg_addr   cfg_data
@@ -241,7 +243,8 @@ cfg_addr   cfg_data
 =========  =============================================
 
 Slice q keeps the words of zones 2q and 2q + 1 and the shift in a staging copy (``slice_id``
-gives q). Its active copy takes the staging copy when ``ctl_sof`` reaches the slice's input
+gives q); the slice keeps each word by its address. ``rst_n`` clears the staging and active copies
+to zero, the top's reset tables, since no words follow a core reset. Its active copy takes the staging copy when ``ctl_sof`` reaches the slice's input
 register, two line periods after the start of frame that caused the commit. The previous
 frame's last lane operation is long finished by then, so a frame never mixes two settings.
 
@@ -277,19 +280,23 @@ Clocks, resets and modes
 clock      port             period    notes
 =========  ===============  ========  ==============================================================
 clk_core   clk_core (west)  8.68 ns   forwarded by the front end, every core register
-clk_axi    clk_axi (south)  17.36 ns  clk_core divided by 2 outside the block, rising edges aligned
+clk_axi    clk_axi (south)  17.36 ns  clk_core divided by 2 outside the block, with 50% duty, rising
+                                      edges aligned
                                       at the registers, timed with clk_core, no exception between
 shift      both ports       40 ns     scan shift at 25 MHz, each domain on chains of its own
 =========  ===============  ========  ==============================================================
 
 * Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
-  domain; ``test_mode`` bypasses the synchronizers.
-* Registers that the other clock domain reads take their domain's synchronized reset
-  synchronously, so that a reset of one domain alone changes them only at a clock edge, which
-  normal setup and hold checks cover. Ready and valid outputs are cleared at once. From ECO 1 on,
-  the commit acknowledge is the exception: it has no reset, so that a copied commit finishes its
-  handshake through a core reset, and the AXI reset clears it one core edge after ``commit_pending``
-  falls.
+  domain (``rst_sync_n`` of ``hf_reset_sync``), which clears readies, valids, ``irq``, the
+  pipeline and the output stream at once; ``test_mode`` bypasses the synchronizers.
+* Registers that the other clock domain reads take a clocked copy of the reset synchronously
+  (``rst_clocked_n``): the reset input through two more flip-flops of the domain, without a clear.
+  Both its edges fall on a clock edge, so a reset of one domain alone changes all these registers
+  at one edge, which normal setup and hold checks cover: the register file's tables,
+  ``commit_pending``, ``clear_mask`` and ``clear_toggle``, and the core's status bits. They take the
+  reset two edges after the first edge that samples it low and leave it with the rest of the
+  domain. The commit acknowledge takes no reset, so that a copied commit finishes its handshake
+  through a core reset; the AXI reset clears it one core edge after ``commit_pending`` falls.
 * Both clock trees at the top, and the branch to the east column, are built to one insertion
   delay that matches the slices' internal clock latency, at both corners.
 * Modes: ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1). Full
