@@ -44,7 +44,6 @@ reset-check-fault: sources
 # clocked resets change only at edges of their own clock. The faulted copy, whose clocked reset
 # falls at once, must fail on both counts.
 EDGE_DIR := $(BUILD)/reset-edge$(CHECK_SUFFIX)
-BENCH_FILES = $(call design_files,$(TOP_DESIGN),["bench"]["files"])
 # design files, log, options. The bench prints BENCH PASS or BENCH FAIL, which the targets read.
 define reset_edge
 $(POPPY) sim $(SIM_MODELS) -v $(SIM_CELLS) $(1) $(BENCH_FILES) $(SRC)/tb/hawkfish_reset_edge_tb.sv --top hawkfish_reset_edge_tb \
