@@ -13,6 +13,12 @@ lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set slices [lsort -real -index 1 [lmap slice [instances_of bin_slice] { box_microns [$slice getBBox] }]]
 set column_x1 [lindex $slices 0 0]
 set slices_x1 [lindex $slices 0 2]
+
+# The rows south and north of the strips lie beyond the reach of every spare cluster, so legal
+# placement moves any cell out of them.
+foreach {y0 y1} [list $core_y0 [lindex $slices 0 1] [lindex $slices end 3] $core_y1] {
+    odb::dbBlockage_create $block {*}[lmap value [list $column_x1 $y0 $slices_x1 $y1] { ord::microns_to_dbu $value }]
+}
 set srams [lsort -real -index 1 [lmap sram [instances_of RM_IHPSG13_1P_512x16_c2_bm_bist] { box_microns [$sram getBBox] }]]
 lassign [lindex $srams 0] sram_x0 sram_y0 sram_x1
 set seed_y0 [expr {$sram_y0 - 3.78}]
