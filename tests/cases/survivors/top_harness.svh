@@ -2,7 +2,7 @@
   // clk_axi is clk_core divided by two; the proof flow moves its registers onto clk_core with
   // axi_edge as their enable.
   (* keep *) logic axi_edge;
-  logic        first_cycle = 1'b1;
+  logic [2:0]  reset_cycles = 3'd0;
   logic        hist_out_valid;
   logic [95:0] hist_out_data;
   logic        hist_out_sof;
@@ -22,11 +22,15 @@
 
   always_ff @(posedge clk_core) begin
     axi_edge    <= !axi_edge;
-    first_cycle <= 1'b0;
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
   end
 
+  // Both resets start low for four clk_core cycles, two clk_axi edges, the shortest reset that the
+  // integration notes allow, so that the clocked resets reach their registers too.
   always_comb begin
-    if (first_cycle) begin
+    if (reset_cycles != 3'd4) begin
       assume (!rst_core_n);
       assume (!rst_axi_n);
     end
