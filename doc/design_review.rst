@@ -223,7 +223,7 @@ are in runs/.
      - low
      - The rule was stated three times; Resets said that the register file keeps its values while ``COMMIT_PENDING`` falls during a held core reset; the plan and the RTL's reset comment said that every register read by the other domain has a synchronized reset.
      - The rule is stated once, in Commit; Resets names the fall of ``COMMIT_PENDING``; the plan and the patched comment name the commit acknowledge as the register without a reset.
-     - Four-state reset check on the patched RTL, its synthesized netlist and the ECO'd routed netlist (``make eco1-checks``).
+     - Four-state reset check on the patched RTL, its synthesized netlist and the routed netlists of both tops (``make reset-check-routed``).
    * - E4
      - low
      - "``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy" leaves open a COMMIT or table write performed exactly at the second edge, which a one-edge core reset at n0 + 2 followed by a write in the first cycle after it reaches. The RTL accepts it.
@@ -232,13 +232,13 @@ are in runs/.
    * - E5
      - low
      - Resets said that reads of the core's status bits return their reset values from the first ``clk_core`` edge after ``rst_core_n`` falls, but a read loaded at that edge returns the values from before it.
-     - Resets says that a read loaded after that edge returns the reset values.
-     - Bench ``resets`` (expects the old value at that edge), ``commit_reset``.
+     - Resets says that a read loaded after the status bits' reset edge returns the reset values, and one loaded at that edge or before the values from before it.
+     - Bench ``resets`` (expects the old value at that edge), ``commit_reset``, ``reset_edge`` (reads at a + 2 and a + 8).
    * - SG1
      - high
      - One strip database for both grades: the top's synthesis reads the strip's slow view and its tree builder balances to the view's internal latency, so a new strip changes the frozen top's DEF, fails make's check against release 1.2, and puts new front-end layers under ECO 1, which neither the frozen placement check nor the front-end comparison would see, since both tops would hold the new strip.
-     - Two implementations. The base grade (``bin_slice``, ``hawkfish``, ``hawkfish_eco1``) stays release 1.4's bit for bit; the 125 MHz grade has its own levels and build folders, and its top is a new mask set built from the RTL with ECO 1's patch.
-     - make's sha256 check of the frozen top and the base grade's three sign-offs in the clean release run; the base DEFs compared with release 1.4's (run record of the speed grade).
+     - Two implementations. Each grade has its own strip, levels and build folders; the base strip stays release 1.4's bit for bit, and each top is built on its own grade's strip views from the patched sources (design plan, Functional changes).
+     - The base strip's DEF compared with release 1.4's (run records of the speed grade and of the clocked resets); the sign-off of each level.
    * - SG2
      - medium
      - Hold closure and cell budgets are not shared: the base grade has 143 of 150 delay cells and 104,278 of 104,560 placed cells, and a new strip counts four times, so two more delay cells a strip give 151.

@@ -564,41 +564,32 @@ The stage writes the number of cells added, removed, resized and moved and of ne
 the slack at both corners before and after, to its log, and lists each change in
 ``reports/8_eco.changes``.
 
-Functional ECO 1
-----------------
+Functional changes
+------------------
 
-The first functional change after release 1.2 is made on the released top as a metal-only ECO. The
-rule for a core reset inside the commit handshake (interface specification, Commit) takes the
-reset term out of the commit acknowledge's next state. The frozen RTL, bench and scripts stay as
-they are, and make rebuilds the frozen top from them. The change itself is kept apart:
+Changes to the function after the RTL freeze are patches, applied in name order to a copy of the
+RTL, bench and model by ``make sources`` (``build/src``); ``rtl/``, ``tb/`` and ``model/`` stay as
+released, and the lock holds them. Both grades' tops are synthesized and laid out from the copy; the
+strips' RTL has no patch.
 
-* ``eco/rtl.patch`` and ``eco/bench.patch`` are applied by ``make eco1-sources`` to a copy of the
-  RTL, bench and model in ``build/eco1/src``, which ``designs/hawkfish_eco1.json`` names.
-* The patched copy is synthesized as the frozen top was, and the equivalence checker compares the
-  result with the frozen RTL to find the registers whose next state changed.
-* ``flow/hawkfish_eco1/eco1.tcl`` starts from the frozen top's final database, after make has
-  checked that its DEF is release 1.2's, rewires spare cells, routes the touched nets and writes
-  ``build/hawkfish_eco1``. Fillers stay where they are, so a diode or a new cell would need a
-  placement change, and an antenna violation stops the stage.
-* ``signoff/hawkfish_eco1.toml`` signs off the result against the same locked limits, with a
-  ``[frozen]`` table that keeps ports, pin shapes, the outline and every cell in place
-  (``base_layers``).
+==========================================  ==========================  ==========================================
+patches                                     change                      first in
+==========================================  ==========================  ==========================================
+``eco/rtl.patch``, ``eco/bench.patch``      commit acknowledge without  release 1.3, as ECO 1 in metal on
+                                            reset (interface            release 1.2's top
+                                            specification, Commit)
+``eco/rtl_reset.patch``,                    clocked resets for the      release 1.6, with both tops laid out
+``eco/bench_reset.patch``                   registers that the other    again
+                                            domain reads (Resets)
+==========================================  ==========================  ==========================================
 
-The ECO's own goals are these, all held in the configuration's goals except the flat figures, which
-the flat timing run reports:
-
-=====================================  ============================  ===============================
-figure                                 goal                          reason
-=====================================  ============================  ===============================
-cells added, removed, resized, moved   0                             a metal-only change
-nets rerouted                          10 at most                    four nets carry the edits; a few
-                                                                     neighbours may be moved by the
-                                                                     router
-top setup slack, slow and fast         at least 1.784 and 3.666 ns   release 1.2's sign-off figures
-top hold slack, slow and fast          at least 0.132 and 0.027 ns   release 1.2's sign-off figures
-flat setup slack, slow                 at least 0.666 ns             release 1.2's flat timing
-flat hold slack, slow and fast         at least 0.014 and 0.030 ns   release 1.2's flat timing
-=====================================  ============================  ===============================
+ECO 1 was made in metal on release 1.2's routed top: spare cells rewired, four nets rerouted, no cell
+added or moved (runs/eco1.rst). The clocked resets need four new flip-flops and a reset net of their own
+to the enables of 117 clock gates, the data of every table byte and the status registers, more than
+the spares near them can carry, so both tops are laid out again from the patched copy and ECO 1's
+metal change is no longer built. Its scripts
+(``flow/hawkfish_eco1``, ``signoff/hawkfish_eco1.toml``, ``designs/hawkfish_eco1.json``) stay in the
+tree, outside the build and CI, and run at commit 7cab790.
 
 Fill
 ----
@@ -607,7 +598,7 @@ The block goes to chip integration with its fill in place, so that the kit's den
 inside its outline and the chip's fill stays out of it. Fill is a stage after the final database:
 ``scripts/fill.py`` adds floating tiles on the kit's filler datatype (22) to each level's GDS, in
 the level's own cell, and writes ``filled.gds`` beside ``final.gds``. The routed databases and DEFs
-do not change, so the DEF check against release 1.2 and ECO 1's ``[frozen]`` start still hold.
+do not change.
 
 Before fill, the kit's density deck gave these figures on release 1.3's GDS (global density, and
 the lowest 800 um window where the deck marked one; the strip is 420 um tall, and the deck marked
@@ -757,8 +748,7 @@ and one coupling line per layer::
     fill: Metal3       33709 tiles, density 25.91% -> 38.10% of the area filled here, nearest 0.5 um
     fill: coupling Metal3    beside 0.1234 below 0.0560 above 0.0780
 
-* The strip's log applies to the strip's nets, and each top's log (``hawkfish``, ``hawkfish_eco1``)
-  to that top's nets.
+* The strip's log applies to the strip's nets, and each top's log to that top's nets.
 * A ``-`` stands where a layer has no neighbour. Every ``fill:`` line must be a tile line, a coupling
   line, a clock coupling line or one of the fill script's three notes (the top's TopMetal2 straps
   kept free, the clock nets kept clear, the GDS written).
@@ -814,9 +804,8 @@ of releases 1.0 to 1.4. The 125 MHz grade runs clk_core at 8.0 ns and clk_axi at
 front end that forwards 125 MHz. It has the same RTL, outline, pin positions, SRAMs and line of
 2,400 cycles (19.2 us), and the same latency in cycles. It is a second implementation with its
 own masks: its strip is laid out again (``bin_slice_125mhz``), and its top (``hawkfish_125mhz``) is
-built from the RTL with ECO 1's patch on that strip's views. The base grade is not touched, since
-the top's synthesis and tree builder read the strip's views and a new strip would change the
-frozen top and its ECO.
+built from the patched sources on that strip's views, as the base top is on the base strip's. The
+base strip is not touched, since the top's synthesis and tree builder read the strip's views.
 
 ==========================================  ===================  ===================
 item                                        base grade           125 MHz grade
