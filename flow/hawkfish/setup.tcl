@@ -43,13 +43,13 @@ set place_density 0.60
 # platform's signal wire for the placement estimate. TopMetal1 has no line of its own to add to.
 if {$grade ne ""} {
     set fill_capacitance {Metal2 0.0279 Metal3 0.0344 Metal4 0.0316 Metal5 0.0153 signal 0.034}
-
-    # The tree stage pads hold on placement estimates, and the gated branches of the seed buffer came
-    # out further apart there than routed: 224 hold and delay cells, most not needed on the routed
-    # tree. It also turned 94 input port buffers into delay cells, 70 of them on hist_in_data, whose
-    # routed hold slack is +0.14 ns with a delay cell and would be about +0.08 ns with a buffer. The
-    # ECO stage takes the padding out, sizes those port buffers back to buffer_ports' cell, and repairs
-    # hold again on the extracted wires.
-    set eco_hold_again 1
-    set port_buffer_cell sg13g2_buf_1
 }
+
+# The tree stage pads hold on placement estimates, and the gated branches of the seed buffer come
+# out further apart there than routed, so most of its hold and delay cells are not needed on the
+# routed tree. It also turns input port buffers into delay cells: 94 in the 125 MHz top, 70 of them
+# on hist_in_data, whose routed hold slack is +0.14 ns with a delay cell and would be about +0.08 ns
+# with a buffer, and 56 in the base top. The ECO stage takes the padding out, sizes those port
+# buffers back to buffer_ports' cell, and repairs hold again on the extracted wires.
+set eco_hold_again 1
+set port_buffer_cell sg13g2_buf_1
