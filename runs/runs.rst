@@ -69,4 +69,11 @@ release 1.4, --release    all three  sign-off PASS   +1.785      0          +0.0
 125 MHz top 3             hawkfish   routed          +0.522      0          +0.034      -         0      -             speed_grade.rst
 125 MHz top 4             hawkfish   sign-off PASS   +0.511      0          +0.005      -         0      226,283       speed_grade.rst
 release 1.5, --release    all five   sign-off PASS   +0.425      0          +0.005      0         0      -             release_1_5.rst
+reset tops 1, base        hawkfish   route (flow)    +1.438      0          +0.031      0         0      -             clocked_resets.rst
+reset tops 2, 125 MHz     hawkfish   route FAIL      +0.505      0          +0.022      0         1      -             clocked_resets.rst
+reset tops 3, base        hawkfish   sign-off PASS   +1.708      0          +0.043      0         0      224,675       clocked_resets.rst
+reset tops 4, base        hawkfish   sign-off PASS   +1.708   0          +0.032    0         0      224,349      clocked_resets.rst
+reset tops 3, 125 MHz     hawkfish   sign-off PASS   +1.276      0          +0.027      0         0      230,607       clocked_resets.rst
+flat 1.6, base            both       GDS             +0.666      0          +0.036      -         -      -             clocked_resets.rst
+flat 1.6, 125 MHz         both       GDS             +0.399      0          +0.009      -         -      -             clocked_resets.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================
