@@ -13,21 +13,20 @@ the same place.
 Hand-off views
 --------------
 
-The top to integrate is the ECO'd top of release 1.3, ``build/hawkfish_eco1``: release 1.2's
-routed top with functional ECO 1 made in metal, which fixes the commit handshake under a core reset
-(interface specification, Commit). Its cells, ports, pins and outline are release 1.2's, so a
-floorplan made for release 1.2 stands. ``make handoff`` builds both levels and the ECO from a
-checkout and gathers the strip's set in ``build/handoff/bin_slice`` and the ECO'd top's in
-``build/handoff/hawkfish_eco1``, with its files named ``hawkfish.*`` as before. ``make
-handoff-frozen`` gives release 1.2's top in ``build/handoff/hawkfish`` instead, which must not be
-taken for the chip. Each folder has a ``MANIFEST`` with the commit that built it and a checksum of
-every file. Nothing here is committed.
+The top to integrate is ``build/hawkfish``, laid out from the RTL with the patches of the design
+plan (Functional changes): ECO 1's commit handshake under a core reset and the clocked resets
+(interface specification, Commit and Resets). Its outline, pin names, pin shapes and layers are
+those of release 1.2's top and of the ECO'd top of releases 1.3 to 1.5, so a floorplan made for them
+stands; its cells and wires are new. ``make handoff`` builds both levels from a checkout and gathers
+the strip's set in ``build/handoff/bin_slice`` and the top's in ``build/handoff/hawkfish``. Each
+folder has a ``MANIFEST`` with the commit that built it and a checksum of every file. Nothing here
+is committed.
 
 The 125 MHz grade's set comes from ``make handoff-125mhz``, in ``build/handoff/bin_slice_125mhz``
-and ``build/handoff/hawkfish_125mhz``, with the same file names. Its top is built from the RTL
-with ECO 1's fix in its logic, so it needs no spare in use. Its abstract has the outline, pin
-names, layers and shapes of the ECO'd base top's (``make lef-compare-125mhz``), and its views and
-constraints are those of 8.0 ns. The two sets must not be mixed: each top holds its own strip.
+and ``build/handoff/hawkfish_125mhz``, with the same file names. Its top is built from the same
+patched sources. Its abstract has the outline, pin names, layers and shapes of the base top's
+(``make lef-compare-125mhz``), and its views and constraints are those of 8.0 ns. The two sets must
+not be mixed: each top holds its own strip.
 
 ================  ==========================================  =============================================
 view              file                                        notes
@@ -60,28 +59,47 @@ Clocks
   grade. ``clk_axi`` enters on the south edge and must be ``clk_core`` divided by two outside the
   block, with 50% duty and rising edges aligned at the block's pins.
   The block times the two clocks together, with no exception between them.
-* The clock ports may be skewed within the hold slack of the crossings. On the release 1.1 layout
-  (``make flat-timing``) the worst hold slack from ``clk_axi`` to ``clk_core`` registers is
-  0.188 ns and from ``clk_core`` to ``clk_axi`` registers 0.070 ns, both at the fast corner. So
-  ``clk_axi`` may arrive up to 0.07 ns later or 0.18 ns earlier than ``clk_core`` at the pins. Setup
-  across the crossings has over 1.8 ns to spare.
-* Port budgets count from the mean clock arrival at the block's registers. The block's own trees
-  have a mean insertion delay of about 2.3 ns at the slow corner and 0.95 ns at the fast one
-  (clk_core, release 1.1 sign-off).
-* In the 125 MHz grade (``make flat-timing`` of that grade) the worst hold slack from ``clk_axi``
-  to ``clk_core`` registers is 0.179 ns and from ``clk_core`` to ``clk_axi`` registers 0.059 ns,
-  both at the fast corner, so ``clk_axi`` may arrive up to 0.05 ns later or 0.17 ns earlier than
-  ``clk_core``.
+* The clock ports may be skewed within the hold slack of the crossings, which ``make flat-timing``
+  prints for the top that is handed off (both levels flat, extracted wires, layouts of commit
+  90a17c8). Skew at the pins moves every register of a clock by the same time, and setup across
+  the crossings has over 1.5 ns to spare at both corners in both grades.
+
+  ============  ======  ==============================  ==============================  =====================================
+  grade         corner  hold, clk_axi to clk_core       hold, clk_core to clk_axi       ``clk_axi`` against ``clk_core``
+                        registers (ns)                  registers (ns)                  at the pins
+  ============  ======  ==============================  ==============================  =====================================
+  base          slow    0.303                           0.384                           up to 0.38 ns later or 0.30 ns earlier
+  base          fast    0.118                           0.085                           up to 0.08 ns later or 0.11 ns earlier
+  125 MHz       slow    0.325                           0.279                           up to 0.27 ns later or 0.32 ns earlier
+  125 MHz       fast    0.144                           0.037                           up to 0.03 ns later or 0.14 ns earlier
+  ============  ======  ==============================  ==============================  =====================================
+
+  Hold is required at both corners, so the window is the fast corner's: in the base grade
+  ``clk_axi`` may arrive up to 0.08 ns later or 0.11 ns earlier than ``clk_core``, in the 125 MHz
+  grade up to 0.03 ns later or 0.14 ns earlier.
+* Port budgets count from the mean clock arrival at the block's registers. By the sign-off of the
+  tops handed off (layouts of commit 90a17c8), the trees' mean insertion delays to the registers
+  are, at the slow and the fast corner:
+
+  ============  ====================  ====================
+  grade         ``clk_core``          ``clk_axi``
+  ============  ====================  ====================
+  base          2.280 / 0.965 ns      2.316 / 0.986 ns
+  125 MHz       2.412 / 1.014 ns      2.516 / 1.065 ns
+  ============  ====================  ====================
+
 * In shift mode both clocks run at 25 MHz in both grades.
 
 Resets
 ------
 
 * ``rst_core_n`` and ``rst_axi_n`` may be asserted at any time and are released
-  inside the block through two-flop synchronizers. The chip must hold each low for at least two
-  edges of its clock. A reset of one domain alone has the outcome that the interface
-  specification gives.
-* The reset ports have no hold check and must reach the synchronizers within one core period
+  inside the block through two-flop synchronizers. The registers that the other domain reads take
+  each reset through two more flip-flops of its clock, two edges after the first edge that samples
+  it low. The chip must hold each low for at least two edges of its clock. A reset of one domain
+  alone has the outcome that the interface specification gives (Resets).
+* The reset ports have no hold check and must reach the synchronizers and the clocked copies'
+  first flip-flops within one core period
   (8.68 ns, or 8.0 ns in the 125 MHz grade).
 
 Scan
@@ -91,14 +109,14 @@ Scan
 Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``. Their lengths below are traced in
 the routed netlists and were shifted through in simulation (``make scan-check``).
 
-=======  ===========================  ==============  =========  ==========================
-chain    contents                     flip-flops      clock      ports on the south edge
-=======  ===========================  ==============  =========  ==========================
-0 to 7   two in each slice            1,429 each      clk_core   in west, out east
-8, 9     top, core domain, west       572 each        clk_core   in and out west
-10       top, channels and east       108             clk_core   in and out east
-11       top, AXI domain              811             clk_axi    in and out west
-=======  ===========================  ==============  =========  ==========================
+=======  ===========================  ========================  =========  ==========================
+chain    contents                     flip-flops, base / 125    clock      ports on the south edge
+=======  ===========================  ========================  =========  ==========================
+0 to 7   two in each slice            1,429 each                clk_core   in west, out east
+8, 9     top, core domain, west       575, 576 / 572, 573       clk_core   in and out west
+10       top, channels and east       103 / 109                 clk_core   in and out east
+11       top, AXI domain              813 / 813                 clk_axi    in and out west
+=======  ===========================  ========================  =========  ==========================
 
 The spare flip-flops (46 in each slice and 53 at the top) are on no chain: they were placed after
 the chains were stitched, and their scan enable is tied low.
@@ -110,13 +128,14 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are the horizon
 straps, 5 um wide in pairs, which run over the whole die at a sixth of the slice pitch, and the
 chip grid must connect to them. The static IR drop limit is 3% per rail in all: 2.0% inside each
 slice and 1.0% in the top's grid. With ideal supplies at each level's pins the sign-off measured
-0.046% inside a slice and 0.053% in the top's grid (worst rail, release 1.2 layout), 0.10% in
-all, so the chip's grid above TopMetal2 may take up to 2.90% of the 3% per rail.
+0.046% inside a slice and 0.067% in the top's grid (worst rail, base grade, release 1.6), 0.11% in
+all, so the chip's grid above TopMetal2 may take up to 2.89% of the 3% per rail.
 
-The block draws 48.7 mW on the bench's workload at the typical corner (each slice 10.42 mW), by
-the sign-off's power check of release 1.2. At the specified operating point (192 of 200 line
-periods active, 2,048 of 2,400 cycles busy) the power records estimate 63.1 mW, with the free
-clock's share held constant and the rest scaled by the busy fraction. Most of the rise from
+The block draws 48.6 mW on the bench's workload at the typical corner (each slice 10.42 mW), by
+the sign-off's power check of release 1.6 (53.9 mW in the 125 MHz grade). At the specified
+operating point (192 of 200 line periods active, 2,048 of 2,400 cycles busy) the power records of
+release 1.2 estimated 63.1 mW, with the free clock's share held constant and the rest scaled by
+the busy fraction. Most of the rise from
 release 1.1 (58.4 mW) is the clock of the spare flip-flops and its branches, which run in every
 cycle.
 
@@ -133,21 +152,21 @@ distance. The timing views and SPEF do not include the fill; the fill's effect o
 estimated and kept positive at every corner (design plan, Timing with fill).
 
 For the chip's density windows that straddle the outline, the density of each layer (drawn shapes
-and fill) in a band 400 um wide inside each edge of the ECO'd top is (``scripts/edge_density.py``
-on ``build/hawkfish_eco1/filled.gds``, release 1.4):
+and fill) in a band 400 um wide inside each edge of the base top is (``scripts/edge_density.py``
+on ``build/hawkfish/filled.gds``, layouts of commit 90a17c8):
 
 ==========  =======  =======  =======  =======
 layer       south    north    west     east
 ==========  =======  =======  =======  =======
-Activ       36.95%   36.88%   36.08%   34.47%
-GatPoly     21.87%   20.97%   24.05%   24.67%
-Metal1      37.81%   38.65%   38.28%   37.14%
-Metal2      39.29%   40.84%   42.77%   43.58%
-Metal3      37.93%   40.00%   43.02%   42.79%
-Metal4      37.79%   40.31%   37.01%   40.56%
-Metal5      38.90%   41.29%   39.30%   42.56%
-TopMetal1   26.27%   26.16%   26.89%   26.25%
-TopMetal2   45.17%   45.76%   42.05%   43.95%
+Activ       38.53%   39.17%   36.04%   35.12%
+GatPoly     20.99%   19.83%   24.06%   24.34%
+Metal1      37.81%   38.65%   38.24%   37.14%
+Metal2      39.16%   40.83%   42.57%   43.49%
+Metal3      37.70%   39.92%   42.86%   42.74%
+Metal4      37.86%   40.09%   37.16%   41.09%
+Metal5      38.24%   41.25%   39.05%   41.52%
+TopMetal1   26.42%   26.03%   27.02%   26.96%
+TopMetal2   45.11%   45.77%   41.69%   44.04%
 ==========  =======  =======  =======  =======
 
 Spare cells and late changes
@@ -155,10 +174,8 @@ Spare cells and late changes
 
 Both levels carry clusters of spare cells (a NAND2, NOR2, inverter, buffer, MUX2, AND-OR and scan
 flip-flop with two tie cells, named ``spare_<region>_<n>_<kind>``) within 100 um of every logic
-cell, for fixes in metal alone. ``make spare-report`` lists them. ECO 1 took the NAND2 of cluster
-``input_6`` into use, beside the register file's commit logic; the floorplan check lists it as a
-spare in use. A round of the ECO stage on a
-released database, timed with the sign-off's parasitics, is ``make eco-round-bin_slice
+cell, for fixes in metal alone. ``make spare-report`` lists them; none is in use. A round of the
+ECO stage on a released database, timed with the sign-off's parasitics, is ``make eco-round-bin_slice
 ECO_PARASITICS=DIR`` (or ``eco-round-hawkfish``), where DIR holds the sign-off's ``slow_*``,
 ``typ_*`` and ``fast_*.spef``.
 

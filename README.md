@@ -14,34 +14,41 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: release 1.5 signed off.** Release 1.5 adds a 125 MHz speed grade as a second
-implementation (`bin_slice_125mhz`, `hawkfish_125mhz`, runs/speed_grade.rst): the same RTL with
-ECO 1's patch, outline, pins and SRAMs at clk_core 8.0 ns, with the base grade kept bit for bit.
-A clean `make signoff SIGNOFF_FLAGS=--release` of commit 5d4d35e built both grades and ended in
-SIGNOFF PASS at all five configurations (bin_slice 30 checks, hawkfish 31, hawkfish_eco1 33,
-bin_slice_125mhz 30, hawkfish_125mhz 32) with every project check of both grades passing, in 141
-minutes (runs/release_1_5.rst). The 125 MHz grade: strip setup +0.425 ns, hold +0.045 ns, 11.38 mW;
-top +0.511 ns, +0.005 ns, 53.36 mW in all; flat timing and timing with the fill estimate
-positive; 84 delay cells and 104,502 placed cells; its top abstract equals the ECO'd top's. The
-base grade's three DEFs are release 1.4's (sha256 0cd61af7, 0f26134f, 75fc60d6).
+**Status: release 1.6 signed off level by level.** Release 1.6 mends the reset of one domain that
+falls close to a clock edge: the registers that the other domain reads take a clocked copy of the
+reset, so that all of them change at one edge (interface specification, Resets;
+`eco/rtl_reset.patch`). Both tops are laid out again from the patched sources, which also carry
+ECO 1's change, and `build/hawkfish` is the base top for integration; ECO 1's metal change on
+release 1.2's top is no longer built. On the layouts of commit 90a17c8 each level ended in
+SIGNOFF PASS (bin_slice 30 checks, hawkfish 31, bin_slice_125mhz 30, hawkfish_125mhz 31; the tops
+with `--record`), and every project check of both grades passed (runs/clocked_resets.rst). Base
+top: setup +1.708 ns, hold +0.032 ns, 48.59 mW in all; 125 MHz top: +1.276 ns, +0.027 ns,
+53.92 mW. The strips' DEFs and filled GDS are those of releases 1.4 and 1.5. No clean
+`make signoff SIGNOFF_FLAGS=--release` of release 1.6 has been run.
 
-Release 1.4 fills the block: a fill stage after the final database adds
+Release 1.5 added the 125 MHz speed grade as a second implementation (`bin_slice_125mhz`,
+`hawkfish_125mhz`, runs/speed_grade.rst): the same RTL, outline, pins and SRAMs at clk_core 8.0 ns.
+A clean `make signoff SIGNOFF_FLAGS=--release` of commit 5d4d35e built both grades and ended in
+SIGNOFF PASS at its five configurations with every project check of both grades passing,
+in 141 minutes (runs/release_1_5.rst).
+
+Release 1.4 filled the block: a fill stage after the final database adds
 floating tiles to each level's GDS (`build/BLOCK/filled.gds`, `scripts/fill.py`), the strip on
-every layer inside its outline and the top outside the strips, and the sign-off of all three
-configurations now judges the kit's density rules on the filled GDS. The routed databases and
-DEFs are release 1.3's. The fill keeps clear of the clock wires, and the flow's timing with an
+every layer inside its outline and the top outside the strips, and the sign-off of every
+configuration judges the kit's density rules on the filled GDS. Its routed databases and DEFs
+were release 1.3's. The fill keeps clear of the clock wires, and the flow's timing with an
 estimate of the fill's capacitance stays positive at every level and corner (runs/fill.rst).
 All three configurations ended in SIGNOFF PASS with `--release` and density judged (bin_slice 30
 checks, hawkfish 31, hawkfish_eco1 33), and every project check passed, on a clean
 `make signoff SIGNOFF_FLAGS=--release` of commit c4a3473 in 108 minutes (runs/release_1_4.rst).
 
-Release 1.3 is release 1.2's routed top with one functional ECO made in metal. The interface
+Release 1.3 was release 1.2's routed top with one functional ECO made in metal. The interface
 specification gives one outcome for a core reset inside the commit handshake, whatever the phase
-of `clk_axi` (Commit), and the ECO'd top `build/hawkfish_eco1` meets it: a spare NAND2 rewired in
-place of one NOR, four nets rerouted, no cell added, removed, resized or moved. The frozen RTL,
-bench and scripts of release 1.2 still build the frozen top, and the change lives in `eco/` (RTL
-and bench patches) and `flow/hawkfish_eco1/` (runs/eco1.rst). The ECO'd top is the one for
-integration (doc/integration.rst).
+of `clk_axi` (Commit), and the ECO'd top `build/hawkfish_eco1` met it: a spare NAND2 rewired in
+place of one NOR, four nets rerouted, no cell added, removed, resized or moved (runs/eco1.rst). It
+was the top for integration in releases 1.3 to 1.5. Its patches stay in `eco/` and are part of the
+sources of both tops; the metal change itself (`flow/hawkfish_eco1/`, `signoff/hawkfish_eco1.toml`)
+is no longer built and runs at commit 7cab790.
 
 Release 1.2 readied the block for late changes: spare cells at both levels, an ECO stage in every
 build (runs/late_changes.rst), and bench runs and proofs against the mutants that survived
@@ -49,17 +56,17 @@ build (runs/late_changes.rst), and bench runs and proofs against the mutants tha
 
 ## Releases
 
-| | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 1.5 |
-|---|---|---|---|---|---|---|
-| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) | c4a3473 (release 1.3's layouts, filled) | 5d4d35e (base grade: release 1.4's layouts; 125 MHz grade: layouts of 81278ad) |
-| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset | metal and Activ fill at both levels, density judged in the sign-off | a 125 MHz speed grade as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`) from the patched RTL; the base grade bit for bit |
-| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) | +0.647 / +0.062 (same DEF); +0.174 / +0.088 with the fill estimate | base: as 1.4 (same DEF); 125 MHz at 8.0 ns: +0.425 / +0.045, and +0.123 / +0.067 with the fill estimate |
-| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) | +1.785 / +0.028 (ECO'd top, same DEF); +1.743 / +0.032 with the fill estimate | base: as 1.4 (ECO'd top, same DEF); 125 MHz at 8.0 ns: +0.511 / +0.005, and +0.495 / +0.032 with the fill estimate |
-| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast); with the fill estimate +0.174 / +0.022 (slow), +0.032 (fast) | base: as 1.4; 125 MHz: +0.399 / +0.104 (slow), +0.033 (fast); with the fill estimate +0.123 / +0.143 (slow), +0.036 (fast) |
-| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 | 10.42 / 48.66 | base: 10.42 / 48.66; 125 MHz: 11.38 / 53.36 |
-| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use | the same | base: as 1.4; 125 MHz: 104,502 / 84, and 2,133 spares |
-| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) | the same | 4 + 4 / 0 + 0 in both grades |
-| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst | runs/fill.rst, runs/release_1_4.rst | runs/speed_grade.rst, runs/release_1_5.rst |
+| | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 1.5 | release 1.6 |
+|---|---|---|---|---|---|---|---|
+| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) | c4a3473 (release 1.3's layouts, filled) | 5d4d35e (base grade: release 1.4's layouts; 125 MHz grade: layouts of 81278ad) | 90a17c8 (layouts of 90a17c8) |
+| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset | metal and Activ fill at both levels, density judged in the sign-off | a 125 MHz speed grade as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`) from the patched RTL; the base grade bit for bit | clocked resets for the registers that the other domain reads (`eco/rtl_reset.patch`); both tops laid out again from the patched sources; ECO 1's metal change no longer built |
+| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) | +0.647 / +0.062 (same DEF); +0.174 / +0.088 with the fill estimate | base: as 1.4 (same DEF); 125 MHz at 8.0 ns: +0.425 / +0.045, and +0.123 / +0.067 with the fill estimate | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) |
+| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) | +1.785 / +0.028 (ECO'd top, same DEF); +1.743 / +0.032 with the fill estimate | base: as 1.4 (ECO'd top, same DEF); 125 MHz at 8.0 ns: +0.511 / +0.005, and +0.495 / +0.032 with the fill estimate | base: +1.708 / +0.032, and +1.589 / +0.037 with the fill estimate; 125 MHz at 8.0 ns: +1.276 / +0.027, and +1.249 / +0.030 with the fill estimate |
+| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast); with the fill estimate +0.174 / +0.022 (slow), +0.032 (fast) | base: as 1.4; 125 MHz: +0.399 / +0.104 (slow), +0.033 (fast); with the fill estimate +0.123 / +0.143 (slow), +0.036 (fast) | base: +0.666 / +0.126 (slow), +0.036 (fast); with the fill estimate +0.174 / +0.125 (slow), +0.037 (fast); 125 MHz: +0.399 / +0.130 (slow), +0.009 (fast); with the fill estimate +0.123 / +0.130 (slow), +0.013 (fast) |
+| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 | 10.42 / 48.66 | base: 10.42 / 48.66; 125 MHz: 11.38 / 53.36 | base: 10.42 / 48.59; 125 MHz: 11.38 / 53.92 |
+| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use | the same | base: as 1.4; 125 MHz: 104,502 / 84, and 2,133 spares | base: 104,204 / 112; 125 MHz: 104,618 / 72; 2,133 spares in each, none in use |
+| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) | the same | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades |
+| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst | runs/fill.rst, runs/release_1_4.rst | runs/speed_grade.rst, runs/release_1_5.rst | runs/clocked_resets.rst |
 
 Setup is the slow corner's and hold the worse of both corners, each from the level's sign-off;
 flat timing is `make flat-timing` (the 125 MHz grade's in `make grade-125mhz-checks`). The figures with the fill estimate come from `make fill-timing`
@@ -70,32 +77,34 @@ in control logic.
 
 Release 1.1's figures are those of the layout of commit a696474. Release 1.2's come from the
 sign-off runs that recorded runs/signoff.csv (commit 4e81acd, layout sources of commit a650456).
-Release 1.5's base grade is release 1.4's DEFs, whose figures are release 1.2's; its 125 MHz grade's
-figures come from the record run on the layouts of commit 81278ad (runs/speed_grade.rst), which the
-clean release run of commit 5d4d35e rebuilt bit for bit (runs/release_1_5.rst).
+Release 1.6's figures come from the sign-off of each level on the layouts of commit 90a17c8, the
+tops' with `--record` (runs/clocked_resets.rst); the strips are the DEFs of releases 1.4 (base) and
+1.5 (125 MHz) and signed off with the same figures.
 Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC)
 is named. Power is the sign-off's, at the typical corner on the bench's workload.
 
-| target | release 1.1 | release 1.2 | release 1.5 (current): base grade / 125 MHz grade | where |
+| target | release 1.1 | release 1.2 | release 1.6 (current): base grade / 125 MHz grade | where |
 |---|---|---|---|---|
-| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | base (release 1.4's DEFs): bin_slice +0.647 ns, ECO'd top +1.785 ns / at 8.0 ns: bin_slice_125mhz +0.425 ns, hawkfish_125mhz +0.511 ns | sign-off of each level |
-| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | base: +0.062 / +0.028 ns / 125 MHz: strip +0.045 ns, top +0.005 ns, both fast | sign-off of each level |
-| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | base: +0.666 ns, hold +0.014 / +0.030 ns / 125 MHz: setup +0.399 ns, hold +0.104 ns (slow) and +0.033 ns (fast) | `make flat-timing` |
-| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | base: as release 1.2 / 125 MHz: the same delays in ns, met, port skew 0.165 ns (clk_core) and 0.037 ns (clk_axi) | sign-off of hawkfish |
+| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | bin_slice +0.647 ns (release 1.4's DEF), hawkfish +1.708 ns / at 8.0 ns: bin_slice_125mhz +0.425 ns (release 1.5's DEF), hawkfish_125mhz +1.276 ns | sign-off of each level |
+| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | base: strip +0.062 ns, top +0.032 ns / 125 MHz: strip +0.045 ns, top +0.027 ns, all at the fast corner | sign-off of each level |
+| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | base: setup +0.666 ns, hold +0.126 ns (slow) and +0.036 ns (fast) / 125 MHz: setup +0.399 ns, hold +0.130 ns (slow) and +0.009 ns (fast) | `make flat-timing` |
+| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | base: met, port skew 0.164 ns / 125 MHz: the same delays in ns, met, port skew 0.154 ns | sign-off of hawkfish |
 | port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off (port skew 0.203 ns) and flat | met, port skew 0.181 ns, and flat | base: as release 1.2 / 125 MHz: inputs 4.8 ns, outputs 3.0 ns, reset 4.1 ns, scan 6.1 / 5.5 ns (design plan, Speed grades); met in the strip's sign-off (port skew 0.225 ns) and flat | signoff/bin_slice.toml, `make flat-timing` |
 | latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist | the same | 34 cycles in every slice, RTL and routed netlist, both grades | bench, `make latency-netlist` |
 | throughput one pixel per 8 cycles | 8.000 cycles per pixel | the same | 8.000 cycles per pixel, both grades | bench workload |
-| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | base: as release 1.2 / 125 MHz: strip 0.038%, top 0.089% | sign-off of each level |
-| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | the same | the same outline in both grades; the 125 MHz top's abstract equals the ECO'd top's (`make lef-compare-125mhz`) | sign-off goals, `make check-floorplan-top` |
+| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | base: strip 0.046%, top 0.067% / 125 MHz: strip 0.038%, top 0.059% | sign-off of each level |
+| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | the same | the same outline in both grades; both tops' abstracts equal the ECO'd top's of releases 1.3 to 1.5 (`make lef-compare-125mhz`, and the comparison in runs/clocked_resets.rst) | sign-off goals, `make check-floorplan-top` |
 | release 1.1: bin_slice power at most 13.3 mW (at the workload) | 9.59 mW (15.68 in release 1.0); about 12.7 mW estimated at the specified operating point | 10.42 mW; about 13.7 mW estimated at the specified operating point | base: 10.42 mW / 125 MHz, goal 14.4 mW: 11.38 mW | sign-off goal, runs/records |
-| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | base: 48.66 mW / 125 MHz, goal 64.0 mW: 53.36 mW | sign-off goal, runs/records |
-| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | base: 143 / 125 MHz: 84 | `make cell-budget` |
-| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | base: 104,278 / 125 MHz, at most 106,650: 104,502 | `make cell-budget` |
-| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | base: as release 1.2 / 125 MHz: strip 414 (1.74%), worst 96.0 um; top 477 (5.03%), worst 93.9 um | `make spare-report` |
+| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | base: 48.59 mW / 125 MHz, goal 64.0 mW: 53.92 mW | sign-off goal, runs/records |
+| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | base: 112 / 125 MHz: 72 | `make cell-budget` |
+| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | base: 104,204 / 125 MHz, at most 106,650: 104,618 | `make cell-budget` |
+| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | base: strip 414 (1.75%), worst 96.4 um; top 477 (5.07%), worst 93.9 um / 125 MHz: strip 414 (1.74%), worst 96.0 um; top 477 (4.97%), worst 93.9 um | `make spare-report` |
 | release 1.2: at most 2 surviving mutants in each set of the sign-off's draw | - | strip 4 and 4 (not met); top 0 and 0 | strip 4 and 4 (not met), top 0 and 0, in both grades | sign-off of each level |
-| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | not drawn again (RTL unchanged) | runs/mutant_survivors.rst |
-| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | base: as release 1.2 / 125 MHz: 86,052 after synthesis (4 x 20,276 + 4,948), 104,502 placed, 2,133 spares apart | design plan, Units |
+| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | not drawn again; the top's RTL changed with the clocked resets, and the sign-off's own draw leaves no survivor at either top | runs/mutant_survivors.rst |
+| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | base: 4 x 20,172 + 4,867 = 85,555 after synthesis, 104,204 placed / 125 MHz: 4 x 20,276 + 4,948 = 86,052 after synthesis, 104,618 placed; 2,133 spares apart in each | design plan, Units |
 | 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | the same | the same in both grades | layout |
+
+The tables of releases 1.3 to 1.5 below name the targets of their own commits; ECO 1's metal change and its checks run at commit 7cab790.
 
 Release 1.3's own targets, from the record run of `make signoff SIGNOFF_FLAGS=--record` (runs/eco1.rst):
 
@@ -143,6 +152,16 @@ Release 1.5's own targets, the 125 MHz grade beside the base grade (runs/speed_g
 | `make signoff` of both grades in about 150 minutes | 141 minutes (8,473 s) on a fresh clone of commit 5d4d35e, exit 0 | runs/release_1_5.rst |
 | CI within 20 minutes with the grade's lock, design and early checks and its strip to global placement | .ci/run passed in 525 s (under 9 minutes) on a fresh clone of commit a38240f with an empty home | `make ci` |
 
+Release 1.6's own targets (runs/clocked_resets.rst):
+
+| target | release 1.6 | where |
+|---|---|---|
+| every register that takes a reset synchronously gets it at one determined edge of its own clock; readies, valids, `irq` and the stream fall at once | the tables, `commit_pending`, `clear_mask`, `clear_toggle` and the status bits take a clocked copy of the reset (two flip-flops without a clear) and change at edge a + 2; the crossings list the clocked copies; `make reset-edge` asserts that both clocked resets change only at their clock's edges | sign-off crossings of both tops, `make reset-edge` |
+| a test that fails before the mend and passes after it | bench run `reset_edge` passes on the patched sources and fails on a clocked reset that falls at once (sign-off fault case of both tops); under the late-arrival emulation the old reset reads STATUS 0x200 for 0x204 (`make reset-edge-fault`) | sign-off bench and faults, `make reset-edge` |
+| every configuration that changes signed off again | bin_slice 30 checks, bin_slice_125mhz 30, hawkfish 31, hawkfish_125mhz 31, all SIGNOFF PASS; the strips' DEFs and filled GDS unchanged | sign-off of each level |
+| flat timing, reset check, latency, hand-off views, floorplan check and cell budget repeated | all pass in both grades; figures in the targets table above | `make signoff` checks, `make grade-125mhz-checks` |
+| the clock skew window of the tops handed off, at both corners | base: 0.08 ns later to 0.11 ns earlier (fast), 0.38 to 0.30 ns (slow); 125 MHz: 0.03 to 0.14 ns (fast), 0.27 to 0.32 ns (slow) | `make flat-timing`, integration notes |
+
 | slice | latency, RTL | latency, routed netlist of a696474 (`make latency-netlist`) | routed netlist, release 1.2 |
 |---|---|---|---|
 | 0 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 | 2 x LINE_PERIOD + 34 |
@@ -154,26 +173,25 @@ Release 1.5's own targets, the 125 MHz grade beside the base grade (runs/speed_g
 
 | command | does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks, and the ECO's lock, design and bench; `bin_slice` through global placement with its floorplan and scan check and fault case, and the equivalence proof; the top's floorplan check on its floorplan and global placement, and its fault case; the four-state reset check and its fault case; sign-off's early checks of both levels |
-| `make bin_slice`, `make views`, `make hawkfish` | each level from its RTL to `build/BLOCK/final.gds`, and the strip's LEF and timing views |
+| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks of the top, and lock and design of the other levels; `bin_slice` through global placement with its floorplan and scan check and fault case, and the equivalence proof; the top's floorplan check on its floorplan and global placement, and its fault case; the four-state reset check, the reset-edge run and their fault cases; sign-off's early checks of both levels of both grades |
+| `make sources` | the patches in `eco/` applied to a copy of the RTL, bench and model in `build/src`, from which both grades' tops are built (design plan, Functional changes) |
+| `make bin_slice`, `make views`, `make hawkfish`, `make top-views` | each level from its RTL to `build/BLOCK/final.gds`, the strip's LEF and timing views, and the top's abstract, timing views and constraints per mode |
 | `make fill` | each level's GDS with its fill, `build/BLOCK/filled.gds`, which the sign-off, the hand-off and the kit's extra rules take |
 | `make fill-timing`, `make density-figures` | each level and the flat design timed with the fill's estimated capacitance, and the kit's density deck's figures on each filled GDS |
-| `make front-end-check` | the ECO'd top's device layers, fill and placed cells against the frozen top's |
-| `make handoff` | the strip's and the ECO'd top's hand-off sets in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC per mode and port budgets, with a manifest of checksums (`make handoff-frozen` gives release 1.2's top) |
-| `make signoff` | every level from a clean checkout to GDS, ECO 1 on the top, the fill of every level, the whole sign-off of bin_slice, hawkfish and hawkfish_eco1, and the project's own checks (those below, the spare report and the survivor proofs) on the frozen and on the ECO'd top; the same for the 125 MHz grade (`bin_slice_125mhz`, `hawkfish_125mhz`, `make grade-125mhz-checks`), the two grades' sign-offs side by side; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make grade-125mhz`, `make grade-125mhz-views` | the 125 MHz grade: its strip and its top (from the RTL with ECO 1's patch) to their filled GDS, and their abstracts, timing views and SDC per mode |
-| `make grade-125mhz-checks` | the project's checks on the 125 MHz grade: reset check, flat timing, scan shift, latency, hand-off views, floorplan check, spare report, records, timing with the fill estimate, LEF comparison with the ECO'd top and its fault case, and the grade's cell budget |
+| `make handoff` | the strip's and the top's hand-off sets in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC per mode and port budgets, with a manifest of checksums |
+| `make signoff` | every level from a clean checkout to GDS, the fill of every level, the whole sign-off of bin_slice and hawkfish, and the project's own checks (those below, the spare report and the survivor proofs); the same for the 125 MHz grade (`bin_slice_125mhz`, `hawkfish_125mhz`, `make grade-125mhz-checks`), the two grades' sign-offs side by side; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make grade-125mhz`, `make grade-125mhz-views` | the 125 MHz grade: its strip and its top (from the patched sources) to their filled GDS, and their abstracts, timing views and SDC per mode |
+| `make grade-125mhz-checks` | the project's checks on the 125 MHz grade: reset check, reset-edge run, flat timing, scan shift, latency, hand-off views, floorplan check, spare report, records, timing with the fill estimate, LEF comparison with the base top and its fault case, and the grade's cell budget |
 | `make handoff-125mhz` | the 125 MHz grade's hand-off sets in `build/handoff/`, as `make handoff` |
-| `make path-classes` | the worst setup paths by cause at 8.0 ns, without and with the fill estimate, at both levels and flat (release 1.4's build by default; `PATHS_TOP`, `PATHS_SLICE` and `PATHS_FILL` name the grade's) |
-| `make eco1-sources`, `make hawkfish_eco1` | the patches in `eco/` applied to a copy of the RTL, bench and model in `build/eco1/src`, and ECO 1 on the frozen top's routed database into `build/hawkfish_eco1` (after the registers that it changes are found, `make eco1-changed-registers`) |
-| `make eco1-checks` | the project's checks on the ECO'd top |
+| `make path-classes` | the worst setup paths by cause at 8.0 ns, without and with the fill estimate, at both levels and flat (the base grade's build by default; `PATHS_TOP`, `PATHS_SLICE` and `PATHS_FILL` name the grade's) |
 | `make flat-timing`, `make scan-check`, `make latency-netlist` | flat timing of both levels, scan shift through the routed netlists, and the latency of each slice in RTL and routed netlist |
 | `make handoff-check` | each level's Liberty port arcs against routed timing at three corners, and its LEF against the routed DEF |
 | `make cell-budget`, `make records` | the whole design's placed and delay cells against release 1.1's targets, and each level's power and cell records in `build/records/` |
 | `make spare-report` | each level's spare cells by kind and region, and the worst distance from a logic cell to a spare of each kind |
 | `make eco-round-bin_slice ECO_PARASITICS=DIR`, `make eco-round-hawkfish ...` | one round of the ECO stage on the level's final database, timed with the sign-off's parasitics in DIR |
 | `make survivor-proofs` | the proofs that the strip's surviving mutants change no output of the top from reset, each with a fault case that must fail |
-| `make reset-check`, `make reset-check-netlist` | the four-state reset check on the RTL and on the synthesized netlists |
+| `make reset-check`, `make reset-check-netlist`, `make reset-check-routed` | the four-state reset check on the RTL and on the synthesized and routed netlists |
+| `make reset-edge`, `make reset-edge-fault` | bench run `reset_edge` with a reset fall that reaches two register-file registers on different edges emulated, and the timing of both clocked resets asserted; the fault case, a clocked reset that falls at once, must fail |
 | `make bus-report` | the bus plan's figures from the routed top |
 | `make drc-extra` | the kit's DRC deck, extra rules included, on the top's GDS (over an hour) |
 | `make pictures` | the layout pictures in `runs/` |
@@ -204,8 +222,19 @@ The team tools, their versions and the step that each runs are listed in
 
 ## Closed and open
 
+Closed in release 1.6: the reset of one domain that falls close to a clock edge. The registers
+that the other domain reads (the register file's tables, `commit_pending`, `clear_mask` and
+`clear_toggle`, and the core's status bits) take a clocked copy of their domain's reset, so that
+they all change at one edge; readies, valids, `irq` and the stream still fall at once. The
+interface specification gives the edges (Resets, Commit, Where requests meet), bench run
+`reset_edge` fails before the change and passes after it, `make reset-edge` emulates a fall that
+reaches two registers at different edges, and both tops are laid out again from the patched
+sources (runs/clocked_resets.rst). Also closed: the clock skew window restated for both grades
+and corners from the flat timing of the tops handed off (integration notes, Clocks), and eight
+readings of the specification (raster errors and DROPPED, reset edges, `irq`, the duty of
+`clk_axi`, the configuration bus, the window of seeds).
 Closed in release 1.5: the 125 MHz speed grade as a second implementation. Its strip and top
-(built from the RTL with ECO 1's patch) have their own levels, constraints per mode with the
+(the top built from the RTL with ECO 1's patch) have their own levels, constraints per mode with the
 period set once, views, fill, sign-off configurations and project checks; the strip's repair sees
 the fill's added capacitance; the top's ECO stage repairs hold again on the extracted wires after
 taking out the tree stage's padding; the top's abstract equals the ECO'd top's; and the base
@@ -231,9 +260,30 @@ plan as built, and the kit's extra DRC rules on the top's GDS (no marker).
 
 Open:
 
-- The 125 MHz top's hold slack at the fast corner is +0.005 ns in its sign-off, on a scan path
-  (`u_input.beat_data[48]` into `u_config.threshold_copy[8]`), where the flow's own timing read
-  +0.034 ns; flat timing reads +0.033 ns. It passes, with the thinnest margin of the release.
+- Release 1.6 was signed off level by level on the working build (runs/clocked_resets.rst); no
+  clean `make signoff SIGNOFF_FLAGS=--release` of it has been run, so `release: true` is not
+  recorded for any of its levels.
+- The 125 MHz grade's thinnest hold margin is at the fast corner on the output port path
+  `u_merge.hist_out_data[63]` to `hist_out_data[63]`: +0.009 ns in flat timing and +0.013 ns with
+  the fill estimate; its top's sign-off reads +0.027 ns. They pass, with the thinnest margins of the
+  release. The base top's sign-off hold is +0.032 ns.
+- The bench emulates a reset fall that reaches two registers at different edges only for
+  `clear_mask` against `clear_toggle` and `commit_pending` against the tables, by one edge, in
+  `make reset-edge`; table bytes are not skewed against one another, and on the core side only
+  the assertion that the clocked reset changes at a clock edge checks the status registers. The
+  specification's a + 3 case, a fall within the first flip-flop's setup time, is not simulated.
+- ECO 1's change in `hf_config` (the commit acknowledge without reset) has no fault case any
+  more: with the clocked reset, the old acknowledge clears two edges after a core reset acts, after
+  the register side has sampled it, so bench run `commit_reset` passes without the change. The
+  change stays in `eco/rtl.patch`; its earlier fault case ran at commit 7cab790.
+- ECO 1's metal change on release 1.2's top (`flow/hawkfish_eco1/`, `signoff/hawkfish_eco1.toml`,
+  `designs/hawkfish_eco1.json`) and the frozen top are no longer built; they run at commit 7cab790.
+- The base top keeps 56 hold and delay cells, mostly buffers of AXI inputs and hold
+  buffers on paths between gated branches; their causes were not sorted again for release 1.6.
+- `clk_axi` is built later than the `clk_core` registers that capture from it, through a chain of
+  buffers at its port; by the sign-off of release 1.6 its mean arrival is 0.021 ns after
+  `clk_core`'s at the fast corner and 0.036 ns at the slow one in the base top, and 0.051 and
+  0.104 ns in the 125 MHz top. The skew window at the pins allows for it (integration notes, Clocks).
 - The 125 MHz grade's figures with the fill are estimates, as the base grade's (below); its
   strip's worst setup with the fill estimate is +0.123 ns on the halo shift to lane stage C.
 - Mutants: the target of at most two survivors in each set of the sign-off's draw is missed in
@@ -242,15 +292,6 @@ Open:
   bit) are proved only in part. The other draws meet both bars at both levels. Two survivors of
   other draws stay on a reading (the window's valid bit in the strip's draw 3, and a seed SRAM's
   clock inverted in the top's draw 2).
-- The frozen top `build/hawkfish` keeps release 1.2's behaviour under a core reset inside the
-  commit handshake and fails the new bench run; it stays buildable and signed off as release 1.2,
-  but is not the top for integration.
-- ECO 1's edits were derived by hand from the cones of the frozen routed netlist and the patched
-  synthesis and are written as plain connect commands; the ECO has no general cone mapper. The
-  sign-off's equivalence and RTL checks judge the result.
-- After ECO 1 the nearest free spare NAND2 lies up to 115.0 um from 51 logic cells of the top,
-  over the 100 um that the spare plan aims at (`scripts/spare_report.py` on the ECO'd DEF); the
-  frozen top's spare report still passes.
 - No bench run writes COMMIT or a table exactly on the second `clk_axi` edge after a copy, where
   the specification now says the write is accepted (design review E4).
 - A core reset that falls within a path delay of the copy edge gives one of the two stated
@@ -280,25 +321,20 @@ Open:
   markers, none outside the SRAMs).
 - The IR drop figures assume ideal supplies at each level's pins; the chip grid above the
   block's TopMetal2 pins is not included.
-- The top keeps 87 hold and delay cells (120 in release 1.1, mostly buffers of AXI inputs and hold
-  buffers on paths between gated branches); their causes were not sorted again for release 1.2.
 - The power at the specified operating point is an estimate from the workload's records, not a
   sign-off figure.
 - The top's hand-off timing views time the functional mode only. With `test_mode` free, the
   Liberty writer's setup arc of `rst_core_n` through the test bypass came out 14 to 18 ps
   pessimistic against routed timing (release 1.0).
-- `clk_axi` is built later than the `clk_core` registers that capture from it, through a chain
-  of buffers at its port; by the release 1.2 sign-off its mean arrival is 0.06 ns after
-  `clk_core`'s at the fast corner and 0.02 ns after at the slow one (0.10 and 0.22 ns in
-  release 1.1).
-
 ## RTL freeze
 
 The RTL is frozen at commit a9e943f (four lanes); a later RTL change needs a reason from a report,
 a review or a failing test, named in its commit (release 1.1: the power record). Release 1.2
 changes no RTL: the sign-off's lock check holds `rtl/` to commit c0d220f. Release 1.3 leaves
 `rtl/`, the bench and the model as they are (all locked), and its change is `eco/rtl.patch`
-applied to a copy (the specification's Commit rule, release 1.2's top mutant 100). At the first
+applied to a copy (the specification's Commit rule, release 1.2's top mutant 100). Release 1.6 adds
+`eco/rtl_reset.patch` on the same copy (a reset of one domain near a clock edge, the specification's
+Resets), and both tops are built from it. At the first
 synthesis of the frozen RTL:
 
 | level | standard cells | standard-cell area | SRAMs | SRAM area |
