@@ -107,8 +107,8 @@ are in runs/.
    * - S4
      - medium
      - An asynchronous reset of one domain changes registers that the other domain samples inside its setup window.
-     - Registers read by the other domain take a clocked copy of the reset synchronously, the reset input through two flip-flops of their own clock without a clear, so both edges fall on a clock edge, all of them change at one edge, and the paths are timed.
-     - Sign-off crossings (reset scheme) and timing of the clk_axi to clk_core paths; bench ``resets`` and ``reset_edge``.
+     - Registers read by the other domain take a clocked copy of the reset synchronously, the reset input through two flip-flops of their own clock without a clear, so both edges fall on a clock edge, all of them change at one edge, and the paths are timed. A register file write, and a start of frame with its copy, status and acknowledge, are decided from registers that the asynchronous reset does not clear, so a fall reaches each of them whole at one edge or not at all (interface specification, Resets and Commit).
+     - Sign-off crossings (reset scheme) and timing of the clk_axi to clk_core paths; bench ``resets``, ``commit_reset`` and ``reset_edge``, the latter also under the late-arrival emulation, in which a fall reaches the registers of one write or one copy at different edges.
    * - S5
      - medium
      - A restart after an input error, while rows still leave, either loses those rows or runs two schedules into the single-port SRAMs.

@@ -14,13 +14,13 @@ Hand-off views
 --------------
 
 The top to integrate is ``build/hawkfish``, laid out from the RTL with the patches of the design
-plan (Functional changes): ECO 1's commit handshake under a core reset and the clocked resets
-(interface specification, Commit and Resets). Its outline, pin names, pin shapes and layers are
-those of release 1.2's top and of the ECO'd top of releases 1.3 to 1.5, so a floorplan made for them
-stands; its cells and wires are new. ``make handoff`` builds both levels from a checkout and gathers
-the strip's set in ``build/handoff/bin_slice`` and the top's in ``build/handoff/hawkfish``. Each
-folder has a ``MANIFEST`` with the commit that built it and a checksum of every file. Nothing here
-is committed.
+plan (Functional changes): ECO 1's commit handshake under a core reset, the clocked resets, and
+writes and copies taken whole at a reset's fall (interface specification, Commit and Resets). Its
+outline, pin names, pin shapes and layers are those of release 1.2's top and of the ECO'd top of
+releases 1.3 to 1.5, so a floorplan made for them stands; its cells and wires are new.
+``make handoff`` builds both levels from a checkout and gathers the strip's set in
+``build/handoff/bin_slice`` and the top's in ``build/handoff/hawkfish``. Each folder has a
+``MANIFEST`` with the commit that built it and a checksum of every file. Nothing here is committed.
 
 The 125 MHz grade's set comes from ``make handoff-125mhz``, in ``build/handoff/bin_slice_125mhz``
 and ``build/handoff/hawkfish_125mhz``, with the same file names. Its top is built from the same
@@ -96,8 +96,10 @@ Resets
 * ``rst_core_n`` and ``rst_axi_n`` may be asserted at any time and are released
   inside the block through two-flop synchronizers. The registers that the other domain reads take
   each reset through two more flip-flops of its clock, two edges after the first edge that samples
-  it low. The chip must hold each low for at least two edges of its clock. A reset of one domain
-  alone has the outcome that the interface specification gives (Resets).
+  it low. The chip must hold each low for at least two edges of its clock. A register file write,
+  and a start of frame with its copy, are decided from registers that change only at clock edges,
+  so a fall at any time takes each of them whole or not at all. A reset of one domain alone has
+  the outcome that the interface specification gives (Resets).
 * The reset ports have no hold check and must reach the synchronizers and the clocked copies'
   first flip-flops within one core period
   (8.68 ns, or 8.0 ns in the 125 MHz grade).

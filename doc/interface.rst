@@ -229,15 +229,16 @@ A core reset acts at the first ``clk_core`` edge after ``rst_core_n`` falls. Whe
 made, when ``COMMIT_PENDING`` falls and which tables the core runs depend only on that edge, never on
 the phase of ``clk_axi``:
 
-* At or before the copy edge n0 + 1, the reset stops the copy. The commit stays pending and is
-  taken at the next accepted start of frame.
-* At any later edge, the copy has been made and the handshake finishes as it would without the
-  reset. ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy, or stays low if it
-  has already fallen, also while the reset is held. The core runs its reset tables (below).
+* At or before edge n0, the reset stops the start of frame: the beat is ignored, no copy is made,
+  and the commit stays pending and is taken at the next accepted start of frame.
+* At the copy edge n0 + 1 or later, the copy is made at n0 + 1 with ``STATUS.COMMIT_DONE`` set and
+  ``STATUS.DEFAULTS`` cleared, and the handshake finishes as it would without the reset.
+  ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy, or stays low if it has
+  already fallen, also while the reset is held. The core runs its reset tables (below).
 
-A reset that acts at edge a after the copy edge leaves the ``COMMIT_DONE`` that the copy set until
-the status bits' reset edge, a + 2 or a + 3 (see Resets). A STATUS read loaded at a ``clk_axi`` edge
-from n0 + 2 up to that edge sees the bit, and ``irq``, where ``IRQ_ENABLE[0]`` is set, is high for
+A reset that acts at edge a at or after the copy edge leaves the ``COMMIT_DONE`` that the copy set
+until the status bits' reset edge, a + 2 or a + 3 (see Resets). A STATUS read loaded at a
+``clk_axi`` edge from n0 + 2 up to that edge sees the bit, and ``irq``, where ``IRQ_ENABLE[0]`` is set, is high for
 at least one ``clk_axi`` cycle.
 
 Software therefore needs only STATUS after a core reset. While ``COMMIT_PENDING`` reads 1 the commit
@@ -280,6 +281,12 @@ edge a + 2, or at a + 3 when the fall comes so close before edge a that the firs
 flip-flops samples it only at a + 1; below, this is their reset edge. They leave reset with the
 rest of the domain, so that the edges after the release are the same for all registers.
 
+A write of the register file, and a start of frame with its copy, are decided from registers that
+change only at clock edges. The registers that one write or one copy changes therefore all take it
+at one edge, or none of them does, whatever the time of a reset's fall. A fall that comes within a
+flip-flop's setup time before an edge may count for that edge or for the next one; the registers
+that one write or one copy changes then all take the same of the two outcomes below.
+
 Core reset alone (``rst_core_n`` low):
 
 * ``hist_out_valid`` falls at once; the pipeline and the raster timer are cleared, and the beats
@@ -291,10 +298,11 @@ Core reset alone (``rst_core_n`` low):
 * The core's tables return to their reset values at once. A commit that meets the reset is taken
   or finished as Commit states.
 * At the status bits' reset edge ``STATUS.DEFAULTS`` is set and the other core status bits clear.
-  From the fall to that edge no event sets a status bit, and the bits keep their values but for
-  the clears that software writes. A STATUS read loaded at a ``clk_axi`` edge after the reset edge
-  returns the core bits' reset values; one loaded at the reset edge or before returns the values
-  from before it.
+  From the fall to that edge no event sets a status bit, but for a start of frame accepted at the
+  edge before the fall, edge a - 1: it sets ``BUSY`` at edge a and, with a commit pending, makes its
+  copy there (see Commit). The bits keep their values but for that and the clears that software
+  writes. A STATUS read loaded at a ``clk_axi`` edge after the reset edge returns the core bits'
+  reset values; one loaded at the reset edge or before returns the values from before it.
 * The register file keeps its values, except that ``COMMIT_PENDING`` falls when a copied commit
   finishes its handshake.
 
@@ -304,10 +312,14 @@ AXI reset alone (``rst_axi_n`` low):
   and ``irq`` falls at once.
 * The table registers and ``COMMIT_PENDING`` return to their reset values at their reset edge,
   ``clk_axi`` edge a + 2 or a + 3, and a pending commit is then cancelled: the core keeps the
-  tables of its last commit. No register is written between the fall and that edge. A copy made
-  at a ``clk_core`` edge up to and including the reset edge takes the values from before the
-  reset, all of them, and completes. A status clear written before the fall is applied as usual;
-  the reset itself clears no status bit.
+  tables of its last commit. A copy made at a ``clk_core`` edge up to and including the reset edge
+  takes the values from before the reset, all of them, and completes.
+* A write whose address and data handshakes were both made before the fall is performed at the
+  next ``clk_axi`` edge as usual, edge a at the latest, in every register that it writes; its
+  response is lost, and ``IRQ_ENABLE``, held in reset, keeps its reset value. A status clear or
+  COMMIT so performed is applied as usual. A request whose handshakes were not both made before
+  the fall is lost. After edge a no register is written until the reset edge, and the reset itself
+  clears no status bit.
 * The readies rise at ``clk_axi`` edge 3 after the release, so a request presented from the first
   cycle after the release completes its handshake at edge 4.
 * The core's status bits and the stream are not affected.
@@ -333,10 +345,14 @@ AXI request in the first cycle after AXI reset   handshake at clk_axi edge 4 aft
 AXI reset up to the edge of a copy               the copy takes the values from before the reset if it is made
                                                  at or before the register file's reset edge (see Resets);
                                                  after that edge no copy is made
-status clear written before an AXI reset         applied as written; the AXI reset itself clears no core
-                                                 status bit
-core reset acting at or before the copy edge     no copy, the commit stays pending (see Commit)
-core reset acting after the copy edge            the handshake finishes, reset tables (see Commit)
+write with both handshakes before an AXI reset   performed at the next ``clk_axi`` edge in every register
+                                                 that it writes, a status clear or COMMIT as usual; the
+                                                 response is lost (see Resets)
+write with a handshake missing at an AXI reset   lost; the AXI reset itself clears no core status bit
+core reset acting at or before edge n0           the start of frame is ignored, no copy, the commit stays
+                                                 pending (see Commit)
+core reset acting at the copy edge or later      the copy is made at n0 + 1 with its status, the handshake
+                                                 finishes, reset tables (see Commit)
 core and AXI reset during a commit               the commit is cancelled or finished, and in both cases the
                                                  core runs its reset tables with ``DEFAULTS`` set and the
                                                  register file holds its reset values

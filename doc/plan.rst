@@ -297,6 +297,14 @@ shift      both ports       40 ns     scan shift at 25 MHz, each domain on chain
   reset two edges after the first edge that samples it low and leave it with the rest of the
   domain. The commit acknowledge takes no reset, so that a copied commit finishes its handshake
   through a core reset; the AXI reset clears it one core edge after ``commit_pending`` falls.
+* What changes several of those registers at once is decided from registers that the asynchronous
+  reset does not clear, so that a reset's fall reaches each write or copy whole, at one edge, or
+  not at all. The register file's write comes from ``address_full``, ``data_full`` and
+  ``response_full`` of ``hf_regs``, which take the clocked copy; the write's holding registers load
+  while these are clear. The start of frame that sets BUSY and makes the copy, with COMMIT_DONE,
+  DEFAULTS and the commit acknowledge, comes from ``sof_accepted`` of ``hf_input``, a register of its
+  own whose input the core reset gates. The readies, the response and the input register still
+  fall at once.
 * Both clock trees at the top, and the branch to the east column, are built to one insertion
   delay that matches the slices' internal clock latency, at both corners.
 * Modes: ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1). Full
@@ -581,13 +589,19 @@ patches                                     change                      first in
 ``eco/rtl_reset.patch``,                    clocked resets for the      release 1.6, with both tops laid out
 ``eco/bench_reset.patch``                   registers that the other    again
                                             domain reads (Resets)
+``eco/rtl_whole.patch``,                    a write, and a start of     release 1.7, with both tops laid out
+``eco/bench_whole.patch``                   frame with its copy, whole  again
+                                            at a reset's fall (Resets,
+                                            Commit)
 ==========================================  ==========================  ==========================================
 
 ECO 1 was made in metal on release 1.2's routed top: spare cells rewired, four nets rerouted, no cell
 added or moved (runs/eco1.rst). The clocked resets need four new flip-flops and a reset net of their own
 to the enables of 117 clock gates, the data of every table byte and the status registers, more than
 the spares near them can carry, so both tops are laid out again from the patched copy and ECO 1's
-metal change is no longer built. Its scripts
+metal change is no longer built. The decisions of release 1.7 add two flip-flops, move two others
+from the asynchronous reset to the clocked one and move the write's holding-register gates, the
+status bits and the copy onto them, so both tops are laid out again for it too. ECO 1's scripts
 (``flow/hawkfish_eco1``, ``signoff/hawkfish_eco1.toml``, ``designs/hawkfish_eco1.json``) stay in the
 tree, outside the build and CI, and run at commit 7cab790.
 
