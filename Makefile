@@ -298,7 +298,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-signoff ci-early signoff
-ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault reset-edge reset-edge-fault ci-early ci-early-125mhz
+ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault reset-edge reset-edge-fault reset-edge-whole-fault \
+    ci-early ci-early-125mhz
 
 ci-signoff: sources
 	$(SIGNOFF) run signoff/hawkfish.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish
@@ -330,9 +331,9 @@ SIGNOFF_PAIR_CORES ?= 7
 .PHONY: signoff-base signoff-125mhz
 signoff: bin_slice views hawkfish top-views fill grade-125mhz grade-125mhz-views
 	$(MAKE) -j2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-base signoff-125mhz
-	$(MAKE) reset-check reset-check-netlist reset-check-routed reset-edge reset-edge-fault flat-timing scan-check latency-netlist handoff-check \
-	  handoff-check-fault check-floorplan-final cell-budget cell-budget-fault spare-report spare-report-fault \
-	  scan-offchain-fault survivor-proofs records fill-timing fill-timing-fault
+	$(MAKE) reset-check reset-check-netlist reset-check-routed reset-edge reset-edge-fault reset-edge-whole-fault flat-timing \
+	  scan-check latency-netlist handoff-check handoff-check-fault check-floorplan-final cell-budget cell-budget-fault \
+	  spare-report spare-report-fault scan-offchain-fault survivor-proofs records fill-timing fill-timing-fault
 	$(MAKE) grade-125mhz-checks
 
 signoff-base:
@@ -452,11 +453,19 @@ eco-round-%:
 SRC := $(BUILD)/src
 SRC_PATCHES := $(sort $(wildcard eco/*.patch))
 
+# The copy is made in $(SRC).new and only files whose content differs replace those in $(SRC), so that
+# a patch of the bench alone leaves the RTL's dates, and the synthesis and layout made from them, as
+# they are.
 $(SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(SRC_PATCHES)
-	rm -rf $(SRC)
-	mkdir -p $(SRC)
-	cp -r rtl tb model $(SRC)/
-	for patch in $(SRC_PATCHES); do patch -p1 -F0 -d $(SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(SRC).new
+	mkdir -p $(SRC).new $(SRC)
+	cp -r rtl tb model $(SRC).new/
+	for patch in $(SRC_PATCHES); do patch -p1 -F0 -d $(SRC).new --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(SRC) && find . -type f ! -name applied | while read -r file; do \
+	  test -f ../$(notdir $(SRC)).new/$$file || rm -f $$file; done
+	cd $(SRC).new && find . -type f | while read -r file; do mkdir -p ../$(notdir $(SRC))/$$(dirname $$file); \
+	  cmp -s $$file ../$(notdir $(SRC))/$$file || cp $$file ../$(notdir $(SRC))/$$file || exit 1; done
+	rm -rf $(SRC).new
 	touch $@
 
 .PHONY: sources

@@ -135,3 +135,16 @@ max = 59.0
 patch = "tests/faults/reset_unclocked.patch"
 build = "make sources"
 fails = "bench:run/test=reset_edge"
+
+# A write and a copy that meet a reset's fall must be performed whole: the bench run fails when the
+# write channel takes the asynchronous reset again, and when the copy takes its start of frame from
+# the input register that the core reset clears at once.
+[[fault]]
+patch = "tests/faults/write_channel_async_reset.patch"
+build = "make sources"
+fails = "bench:run/test=reset_edge"
+
+[[fault]]
+patch = "tests/faults/copy_start_from_input.patch"
+build = "make sources"
+fails = "bench:run/test=reset_edge"
