@@ -44,14 +44,16 @@ reset-check-fault: sources
 # clocked resets change only at edges of their own clock. The faulted copy, whose clocked reset
 # falls at once, must fail on both counts.
 EDGE_DIR := $(BUILD)/reset-edge$(CHECK_SUFFIX)
-# design files, log, options. The bench prints BENCH PASS or BENCH FAIL, which the targets read.
+# design files, log, options, and the folder of the bench and model when it is not the patched copy.
+# The bench prints BENCH PASS or BENCH FAIL, which the targets read.
 define reset_edge
-$(POPPY) sim $(SIM_MODELS) -v $(SIM_CELLS) $(1) $(BENCH_FILES) $(SRC)/tb/hawkfish_reset_edge_tb.sv --top hawkfish_reset_edge_tb \
+$(POPPY) sim $(SIM_MODELS) -v $(SIM_CELLS) $(1) $(subst $(SRC)/,$(or $(4),$(SRC))/,$(BENCH_FILES)) \
+	  $(or $(4),$(SRC))/tb/hawkfish_reset_edge_tb.sv --top hawkfish_reset_edge_tb \
 	  -nospecify --seed 1 +test=reset_edge $(3) > $(EDGE_DIR)/$(2).log 2>&1; grep -m 4 ERROR $(EDGE_DIR)/$(2).log; \
 	  tail -1 $(EDGE_DIR)/$(2).log
 endef
 
-.PHONY: reset-edge reset-edge-fault
+.PHONY: reset-edge reset-edge-fault reset-edge-whole-fault
 reset-edge: sources
 	mkdir -p $(EDGE_DIR)
 	$(call reset_edge,$(RTL_FILES),rtl,)
@@ -64,3 +66,25 @@ reset-edge-fault: sources tests/cases/hf_reset_sync_unclocked.sv
 	grep -q 'u_regs.rst_n changed to 0 between clk_axi edges' $(EDGE_DIR)/fault.log
 	grep -q 'u_config.rst_n changed to 0 between clk_core edges' $(EDGE_DIR)/fault.log
 	grep -q 's_axi_rdata 00000200, expected 00000204' $(EDGE_DIR)/fault.log
+
+# The same run on a copy with every patch in eco/ but rtl_whole.patch, where a write and a copy are
+# decided from registers that the reset clears at once. It must fail on the write and the copy that
+# meet a reset fall, in each split that the wrapper emulates.
+WHOLE_FAULT_SRC := $(EDGE_DIR)/whole-fault-src
+WHOLE_FAULT_PATCHES := $(filter-out eco/rtl_whole.patch,$(SRC_PATCHES))
+
+reset-edge-whole-fault:
+	rm -rf $(WHOLE_FAULT_SRC)
+	mkdir -p $(WHOLE_FAULT_SRC)
+	cp -r rtl tb model $(WHOLE_FAULT_SRC)/
+	for patch in $(WHOLE_FAULT_PATCHES); do patch -p1 -F0 -s -d $(WHOLE_FAULT_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	$(call reset_edge,$(subst $(SRC)/,$(WHOLE_FAULT_SRC)/,$(RTL_FILES)),whole-fault,+max_errors=1000000,$(WHOLE_FAULT_SRC))
+	grep -q '^BENCH FAIL' $(EDGE_DIR)/whole-fault.log
+	grep -q 'clear_toggle takes 1 from before the reset' $(EDGE_DIR)/whole-fault.log
+	grep -q 's_axi_rdata 00000001, expected 00000004' $(EDGE_DIR)/whole-fault.log
+	grep -q 's_axi_rdata 00000005, expected 00000004' $(EDGE_DIR)/whole-fault.log
+	grep -q 'commit_ack takes 1 from before the reset' $(EDGE_DIR)/whole-fault.log
+	grep -q 'STATUS read at n0 + 2 or n0 + 3 gave 00000100, COMMIT_DONE expected 1' $(EDGE_DIR)/whole-fault.log
+	grep -q 'status_flags take 001 from before the reset' $(EDGE_DIR)/whole-fault.log
+	grep -q 's_axi_rdata 00000300, expected 00000200' $(EDGE_DIR)/whole-fault.log
+	grep -q ': hist_out$$' $(EDGE_DIR)/whole-fault.log
