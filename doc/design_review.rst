@@ -114,6 +114,11 @@ are in runs/.
      - A restart after an input error, while rows still leave, either loses those rows or runs two schedules into the single-port SRAMs.
      - A start of frame is refused, as a raster error, until the flush after the frame's last complete row has ended.
      - Bench ``raster``: restarts in the flush at all eight pixel phases and one edge before idle.
+   * - S6
+     - low
+     - ``sof_accepted`` takes its input from the raster timer, the input register and the core's copy of ``LINE_PERIOD``, which a core reset changes at once, as well as from the reset's gate, which comes at the end of the reset's buffer tree. A fall that changes one of them before the gate closes can raise the input for that time, so a start-of-frame beat inside a running frame could be taken as a start, whole with its copy and status.
+     - Not mended in release 1.7: the input would need to take no register that the reset changes at once, or a gate that closes first by construction.
+     - A reading of the routed tops' timing gives the window (base 0.26 ns slow, 0.10 ns fast; 125 MHz 0.55 and 0.21 ns; runs/whole_at_reset.rst); no bench run, emulation or project check covers it.
    * - F1
      - high
      - A slice of 420 um is 111.11 rows, so only one slice stands on the row grid and each channel of 22.68 um holds five whole rows, not six.

@@ -61,31 +61,31 @@ Clocks
   The block times the two clocks together, with no exception between them.
 * The clock ports may be skewed within the hold slack of the crossings, which ``make flat-timing``
   prints for the top that is handed off (both levels flat, extracted wires, layouts of commit
-  90a17c8). Skew at the pins moves every register of a clock by the same time, and setup across
+  4830338). Skew at the pins moves every register of a clock by the same time, and setup across
   the crossings has over 1.5 ns to spare at both corners in both grades.
 
   ============  ======  ==============================  ==============================  =====================================
   grade         corner  hold, clk_axi to clk_core       hold, clk_core to clk_axi       ``clk_axi`` against ``clk_core``
                         registers (ns)                  registers (ns)                  at the pins
   ============  ======  ==============================  ==============================  =====================================
-  base          slow    0.303                           0.384                           up to 0.38 ns later or 0.30 ns earlier
-  base          fast    0.118                           0.085                           up to 0.08 ns later or 0.11 ns earlier
-  125 MHz       slow    0.325                           0.279                           up to 0.27 ns later or 0.32 ns earlier
-  125 MHz       fast    0.144                           0.037                           up to 0.03 ns later or 0.14 ns earlier
+  base          slow    0.249                           0.394                           up to 0.39 ns later or 0.24 ns earlier
+  base          fast    0.114                           0.080                           up to 0.08 ns later or 0.11 ns earlier
+  125 MHz       slow    0.443                           0.394                           up to 0.39 ns later or 0.44 ns earlier
+  125 MHz       fast    0.149                           0.143                           up to 0.14 ns later or 0.14 ns earlier
   ============  ======  ==============================  ==============================  =====================================
 
   Hold is required at both corners, so the window is the fast corner's: in the base grade
   ``clk_axi`` may arrive up to 0.08 ns later or 0.11 ns earlier than ``clk_core``, in the 125 MHz
-  grade up to 0.03 ns later or 0.14 ns earlier.
+  grade up to 0.14 ns later or 0.14 ns earlier.
 * Port budgets count from the mean clock arrival at the block's registers. By the sign-off of the
-  tops handed off (layouts of commit 90a17c8), the trees' mean insertion delays to the registers
+  tops handed off (layouts of commit 4830338), the trees' mean insertion delays to the registers
   are, at the slow and the fast corner:
 
   ============  ====================  ====================
   grade         ``clk_core``          ``clk_axi``
   ============  ====================  ====================
-  base          2.280 / 0.965 ns      2.316 / 0.986 ns
-  125 MHz       2.412 / 1.014 ns      2.516 / 1.065 ns
+  base          2.393 / 0.999 ns      2.462 / 1.033 ns
+  125 MHz       2.110 / 0.924 ns      2.274 / 0.953 ns
   ============  ====================  ====================
 
 * In shift mode both clocks run at 25 MHz in both grades.
@@ -115,9 +115,9 @@ the routed netlists and were shifted through in simulation (``make scan-check``)
 chain    contents                     flip-flops, base / 125    clock      ports on the south edge
 =======  ===========================  ========================  =========  ==========================
 0 to 7   two in each slice            1,429 each                clk_core   in west, out east
-8, 9     top, core domain, west       575, 576 / 572, 573       clk_core   in and out west
-10       top, channels and east       103 / 109                 clk_core   in and out east
-11       top, AXI domain              813 / 813                 clk_axi    in and out west
+8, 9     top, core domain, west       573, 573 / 576, 576       clk_core   in and out west
+10       top, channels and east       109 / 103                 clk_core   in and out east
+11       top, AXI domain              814 / 814                 clk_axi    in and out west
 =======  ===========================  ========================  =========  ==========================
 
 The spare flip-flops (46 in each slice and 53 at the top) are on no chain: they were placed after
@@ -130,11 +130,12 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are the horizon
 straps, 5 um wide in pairs, which run over the whole die at a sixth of the slice pitch, and the
 chip grid must connect to them. The static IR drop limit is 3% per rail in all: 2.0% inside each
 slice and 1.0% in the top's grid. With ideal supplies at each level's pins the sign-off measured
-0.046% inside a slice and 0.067% in the top's grid (worst rail, base grade, release 1.6), 0.11% in
-all, so the chip's grid above TopMetal2 may take up to 2.89% of the 3% per rail.
+0.046% inside a slice and 0.042% in the top's grid (worst rail, base grade, release 1.7), 0.09% in
+all, and 0.038% and 0.090% in the 125 MHz grade, 0.13% in all, so the chip's grid above TopMetal2
+may take up to 2.87% of the 3% per rail.
 
-The block draws 48.6 mW on the bench's workload at the typical corner (each slice 10.42 mW), by
-the sign-off's power check of release 1.6 (53.9 mW in the 125 MHz grade). At the specified
+The block draws 48.9 mW on the bench's workload at the typical corner (each slice 10.42 mW), by
+the sign-off's power check of release 1.7 (53.6 mW in the 125 MHz grade). At the specified
 operating point (192 of 200 line periods active, 2,048 of 2,400 cycles busy) the power records of
 release 1.2 estimated 63.1 mW, with the free clock's share held constant and the rest scaled by
 the busy fraction. Most of the rise from
@@ -155,20 +156,20 @@ estimated and kept positive at every corner (design plan, Timing with fill).
 
 For the chip's density windows that straddle the outline, the density of each layer (drawn shapes
 and fill) in a band 400 um wide inside each edge of the base top is (``scripts/edge_density.py``
-on ``build/hawkfish/filled.gds``, layouts of commit 90a17c8):
+on ``build/hawkfish/filled.gds``, layouts of commit 4830338):
 
 ==========  =======  =======  =======  =======
 layer       south    north    west     east
 ==========  =======  =======  =======  =======
-Activ       38.53%   39.17%   36.04%   35.12%
-GatPoly     20.99%   19.83%   24.06%   24.34%
-Metal1      37.81%   38.65%   38.24%   37.14%
-Metal2      39.16%   40.83%   42.57%   43.49%
-Metal3      37.70%   39.92%   42.86%   42.74%
-Metal4      37.86%   40.09%   37.16%   41.09%
-Metal5      38.24%   41.25%   39.05%   41.52%
-TopMetal1   26.42%   26.03%   27.02%   26.96%
-TopMetal2   45.11%   45.77%   41.69%   44.04%
+Activ       38.56%   39.16%   36.04%   35.13%
+GatPoly     20.98%   19.83%   24.11%   24.33%
+Metal1      37.83%   38.65%   38.30%   37.16%
+Metal2      39.22%   40.87%   43.54%   43.71%
+Metal3      37.79%   40.06%   43.27%   42.47%
+Metal4      37.66%   40.32%   37.28%   40.26%
+Metal5      38.77%   41.22%   38.77%   41.40%
+TopMetal1   26.29%   26.05%   26.58%   26.06%
+TopMetal2   45.22%   45.79%   42.08%   43.80%
 ==========  =======  =======  =======  =======
 
 Spare cells and late changes

@@ -72,8 +72,12 @@ release 1.5, --release    all five   sign-off PASS   +0.425      0          +0.0
 reset tops 1, base        hawkfish   route (flow)    +1.438      0          +0.031      0         0      -             clocked_resets.rst
 reset tops 2, 125 MHz     hawkfish   route FAIL      +0.505      0          +0.022      0         1      -             clocked_resets.rst
 reset tops 3, base        hawkfish   sign-off PASS   +1.708      0          +0.043      0         0      224,675       clocked_resets.rst
-reset tops 4, base        hawkfish   sign-off PASS   +1.708   0          +0.032    0         0      224,349      clocked_resets.rst
+reset tops 4, base        hawkfish   sign-off PASS   +1.708      0          +0.032      0         0      224,349       clocked_resets.rst
 reset tops 3, 125 MHz     hawkfish   sign-off PASS   +1.276      0          +0.027      0         0      230,607       clocked_resets.rst
 flat 1.6, base            both       GDS             +0.666      0          +0.036      -         -      -             clocked_resets.rst
 flat 1.6, 125 MHz         both       GDS             +0.399      0          +0.009      -         -      -             clocked_resets.rst
+whole tops, base          hawkfish   sign-off PASS   +1.509      0          +0.032      0         0      228,426       whole_at_reset.rst
+whole tops, 125 MHz       hawkfish   sign-off PASS   +0.813      0          +0.034      0         0      225,940       whole_at_reset.rst
+flat 1.7, base            both       GDS             +0.666      0          +0.044      -         -      -             whole_at_reset.rst
+flat 1.7, 125 MHz         both       GDS             +0.399      0          +0.034      -         -      -             whole_at_reset.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

@@ -14,17 +14,26 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: release 1.6 signed off level by level.** Release 1.6 mends the reset of one domain that
-falls close to a clock edge: the registers that the other domain reads take a clocked copy of the
-reset, so that all of them change at one edge (interface specification, Resets;
-`eco/rtl_reset.patch`). Both tops are laid out again from the patched sources, which also carry
-ECO 1's change, and `build/hawkfish` is the base top for integration; ECO 1's metal change on
-release 1.2's top is no longer built. On the layouts of commit 90a17c8 each level ended in
+**Status: release 1.7 signed off at both tops.** Release 1.7 mends what the clocked resets left: a
+register file write, and a start of frame with its copy, status and commit acknowledge, are now
+decided from registers that change only at clock edges, so that a reset's fall reaches each of
+them whole at one edge or not at all (interface specification, Resets and Commit;
+`eco/rtl_whole.patch`). Both tops are laid out again from the patched sources. On the layouts of
+commit 4830338 both tops ended in SIGNOFF PASS with `--record` (hawkfish 31 checks, setup
++1.509 ns, hold +0.032 ns, 48.85 mW; hawkfish_125mhz 31 checks, +0.813 ns, +0.034 ns, 53.56 mW),
+on the strips' sign-offs of release 1.6, whose DEFs and filled GDS are unchanged, and every
+project check of both grades passed (runs/whole_at_reset.rst; the survivor proofs as listed in Open). No clean
+`make signoff SIGNOFF_FLAGS=--release` of release 1.7 has been run.
+
+Release 1.6 mended the reset of one domain that falls close to a clock edge: the registers that
+the other domain reads take a clocked copy of the reset, so that all of them change at one edge
+(interface specification, Resets; `eco/rtl_reset.patch`). Both tops were laid out again from the
+patched sources, which also carry ECO 1's change, and `build/hawkfish` is the base top for
+integration; ECO 1's metal change on release 1.2's top is no longer built. On the layouts of
+commit 90a17c8 each level ended in
 SIGNOFF PASS (bin_slice 30 checks, hawkfish 31, bin_slice_125mhz 30, hawkfish_125mhz 31; the tops
-with `--record`), and every project check of both grades passed (runs/clocked_resets.rst). Base
-top: setup +1.708 ns, hold +0.032 ns, 48.59 mW in all; 125 MHz top: +1.276 ns, +0.027 ns,
-53.92 mW. The strips' DEFs and filled GDS are those of releases 1.4 and 1.5. No clean
-`make signoff SIGNOFF_FLAGS=--release` of release 1.6 has been run.
+with `--record`), and every project check of both grades passed (runs/clocked_resets.rst). The
+strips' DEFs and filled GDS are those of releases 1.4 and 1.5.
 
 Release 1.5 added the 125 MHz speed grade as a second implementation (`bin_slice_125mhz`,
 `hawkfish_125mhz`, runs/speed_grade.rst): the same RTL, outline, pins and SRAMs at clk_core 8.0 ns.
@@ -56,17 +65,17 @@ build (runs/late_changes.rst), and bench runs and proofs against the mutants tha
 
 ## Releases
 
-| | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 1.5 | release 1.6 |
-|---|---|---|---|---|---|---|---|
-| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) | c4a3473 (release 1.3's layouts, filled) | 5d4d35e (base grade: release 1.4's layouts; 125 MHz grade: layouts of 81278ad) | 90a17c8 (layouts of 90a17c8) |
-| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset | metal and Activ fill at both levels, density judged in the sign-off | a 125 MHz speed grade as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`) from the patched RTL; the base grade bit for bit | clocked resets for the registers that the other domain reads (`eco/rtl_reset.patch`); both tops laid out again from the patched sources; ECO 1's metal change no longer built |
-| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) | +0.647 / +0.062 (same DEF); +0.174 / +0.088 with the fill estimate | base: as 1.4 (same DEF); 125 MHz at 8.0 ns: +0.425 / +0.045, and +0.123 / +0.067 with the fill estimate | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) |
-| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) | +1.785 / +0.028 (ECO'd top, same DEF); +1.743 / +0.032 with the fill estimate | base: as 1.4 (ECO'd top, same DEF); 125 MHz at 8.0 ns: +0.511 / +0.005, and +0.495 / +0.032 with the fill estimate | base: +1.708 / +0.032, and +1.589 / +0.037 with the fill estimate; 125 MHz at 8.0 ns: +1.276 / +0.027, and +1.249 / +0.030 with the fill estimate |
-| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast); with the fill estimate +0.174 / +0.022 (slow), +0.032 (fast) | base: as 1.4; 125 MHz: +0.399 / +0.104 (slow), +0.033 (fast); with the fill estimate +0.123 / +0.143 (slow), +0.036 (fast) | base: +0.666 / +0.126 (slow), +0.036 (fast); with the fill estimate +0.174 / +0.125 (slow), +0.037 (fast); 125 MHz: +0.399 / +0.130 (slow), +0.009 (fast); with the fill estimate +0.123 / +0.130 (slow), +0.013 (fast) |
-| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 | 10.42 / 48.66 | base: 10.42 / 48.66; 125 MHz: 11.38 / 53.36 | base: 10.42 / 48.59; 125 MHz: 11.38 / 53.92 |
-| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use | the same | base: as 1.4; 125 MHz: 104,502 / 84, and 2,133 spares | base: 104,204 / 112; 125 MHz: 104,618 / 72; 2,133 spares in each, none in use |
-| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) | the same | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades |
-| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst | runs/fill.rst, runs/release_1_4.rst | runs/speed_grade.rst, runs/release_1_5.rst | runs/clocked_resets.rst |
+| | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 1.5 | release 1.6 | release 1.7 |
+|---|---|---|---|---|---|---|---|---|
+| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) | c4a3473 (release 1.3's layouts, filled) | 5d4d35e (base grade: release 1.4's layouts; 125 MHz grade: layouts of 81278ad) | 90a17c8 (layouts of 90a17c8) | 4830338 (layouts of 4830338) |
+| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset | metal and Activ fill at both levels, density judged in the sign-off | a 125 MHz speed grade as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`) from the patched RTL; the base grade bit for bit | clocked resets for the registers that the other domain reads (`eco/rtl_reset.patch`); both tops laid out again from the patched sources; ECO 1's metal change no longer built | writes and copies whole at a reset's fall (`eco/rtl_whole.patch`); both tops laid out again |
+| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) | +0.647 / +0.062 (same DEF); +0.174 / +0.088 with the fill estimate | base: as 1.4 (same DEF); 125 MHz at 8.0 ns: +0.425 / +0.045, and +0.123 / +0.067 with the fill estimate | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) |
+| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) | +1.785 / +0.028 (ECO'd top, same DEF); +1.743 / +0.032 with the fill estimate | base: as 1.4 (ECO'd top, same DEF); 125 MHz at 8.0 ns: +0.511 / +0.005, and +0.495 / +0.032 with the fill estimate | base: +1.708 / +0.032, and +1.589 / +0.037 with the fill estimate; 125 MHz at 8.0 ns: +1.276 / +0.027, and +1.249 / +0.030 with the fill estimate | base: +1.509 / +0.032, and +1.105 / +0.044 with the fill estimate; 125 MHz at 8.0 ns: +0.813 / +0.034, and +0.750 / +0.036 with the fill estimate |
+| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast); with the fill estimate +0.174 / +0.022 (slow), +0.032 (fast) | base: as 1.4; 125 MHz: +0.399 / +0.104 (slow), +0.033 (fast); with the fill estimate +0.123 / +0.143 (slow), +0.036 (fast) | base: +0.666 / +0.126 (slow), +0.036 (fast); with the fill estimate +0.174 / +0.125 (slow), +0.037 (fast); 125 MHz: +0.399 / +0.130 (slow), +0.009 (fast); with the fill estimate +0.123 / +0.130 (slow), +0.013 (fast) | base: +0.666 / +0.056 (slow), +0.044 (fast); with the fill estimate +0.174 / +0.061 (slow), +0.044 (fast); 125 MHz: +0.399 / +0.075 (slow), +0.034 (fast); with the fill estimate +0.123 / +0.080 (slow), +0.036 (fast) |
+| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 | 10.42 / 48.66 | base: 10.42 / 48.66; 125 MHz: 11.38 / 53.36 | base: 10.42 / 48.59; 125 MHz: 11.38 / 53.92 | base: 10.42 / 48.85; 125 MHz: 11.38 / 53.56 |
+| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use | the same | base: as 1.4; 125 MHz: 104,502 / 84, and 2,133 spares | base: 104,204 / 112; 125 MHz: 104,618 / 72; 2,133 spares in each, none in use | base: 104,181 / 112; 125 MHz: 104,348 / 73; 2,133 spares in each, none in use |
+| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) | the same | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades |
+| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst | runs/fill.rst, runs/release_1_4.rst | runs/speed_grade.rst, runs/release_1_5.rst | runs/clocked_resets.rst | runs/whole_at_reset.rst |
 
 Setup is the slow corner's and hold the worse of both corners, each from the level's sign-off;
 flat timing is `make flat-timing` (the 125 MHz grade's in `make grade-125mhz-checks`). The figures with the fill estimate come from `make fill-timing`
@@ -77,31 +86,31 @@ in control logic.
 
 Release 1.1's figures are those of the layout of commit a696474. Release 1.2's come from the
 sign-off runs that recorded runs/signoff.csv (commit 4e81acd, layout sources of commit a650456).
-Release 1.6's figures come from the sign-off of each level on the layouts of commit 90a17c8, the
-tops' with `--record` (runs/clocked_resets.rst); the strips are the DEFs of releases 1.4 (base) and
-1.5 (125 MHz) and signed off with the same figures.
+Release 1.7's figures come from the sign-off of each top on the layouts of commit 4830338, with
+`--record` (runs/whole_at_reset.rst), and the project's checks on the same build; the strips are
+the DEFs of releases 1.4 (base) and 1.5 (125 MHz), signed off in release 1.6 with the same figures.
 Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC)
 is named. Power is the sign-off's, at the typical corner on the bench's workload.
 
-| target | release 1.1 | release 1.2 | release 1.6 (current): base grade / 125 MHz grade | where |
+| target | release 1.1 | release 1.2 | release 1.7 (current): base grade / 125 MHz grade | where |
 |---|---|---|---|---|
-| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | bin_slice +0.647 ns (release 1.4's DEF), hawkfish +1.708 ns / at 8.0 ns: bin_slice_125mhz +0.425 ns (release 1.5's DEF), hawkfish_125mhz +1.276 ns | sign-off of each level |
-| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | base: strip +0.062 ns, top +0.032 ns / 125 MHz: strip +0.045 ns, top +0.027 ns, all at the fast corner | sign-off of each level |
-| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | base: setup +0.666 ns, hold +0.126 ns (slow) and +0.036 ns (fast) / 125 MHz: setup +0.399 ns, hold +0.130 ns (slow) and +0.009 ns (fast) | `make flat-timing` |
-| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | base: met, port skew 0.164 ns / 125 MHz: the same delays in ns, met, port skew 0.154 ns | sign-off of hawkfish |
+| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | bin_slice +0.647 ns (release 1.4's DEF), hawkfish +1.509 ns / at 8.0 ns: bin_slice_125mhz +0.425 ns (release 1.5's DEF), hawkfish_125mhz +0.813 ns | sign-off of each level |
+| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | base: strip +0.062 ns, top +0.032 ns / 125 MHz: strip +0.045 ns, top +0.034 ns, all at the fast corner | sign-off of each level |
+| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | base: setup +0.666 ns, hold +0.056 ns (slow) and +0.044 ns (fast) / 125 MHz: setup +0.399 ns, hold +0.075 ns (slow) and +0.034 ns (fast) | `make flat-timing` |
+| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | base: met, port skew 0.200 ns / 125 MHz: the same delays in ns, met, port skew 0.160 ns | sign-off of hawkfish |
 | port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off (port skew 0.203 ns) and flat | met, port skew 0.181 ns, and flat | base: as release 1.2 / 125 MHz: inputs 4.8 ns, outputs 3.0 ns, reset 4.1 ns, scan 6.1 / 5.5 ns (design plan, Speed grades); met in the strip's sign-off (port skew 0.225 ns) and flat | signoff/bin_slice.toml, `make flat-timing` |
 | latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist | the same | 34 cycles in every slice, RTL and routed netlist, both grades | bench, `make latency-netlist` |
 | throughput one pixel per 8 cycles | 8.000 cycles per pixel | the same | 8.000 cycles per pixel, both grades | bench workload |
-| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | base: strip 0.046%, top 0.067% / 125 MHz: strip 0.038%, top 0.059% | sign-off of each level |
-| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | the same | the same outline in both grades; both tops' abstracts equal the ECO'd top's of releases 1.3 to 1.5 (`make lef-compare-125mhz`, and the comparison in runs/clocked_resets.rst) | sign-off goals, `make check-floorplan-top` |
+| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | base: strip 0.046%, top 0.042% / 125 MHz: strip 0.038%, top 0.090% | sign-off of each level |
+| die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | the same | the same outline in both grades; the 125 MHz top's abstract equals the base top's (`make lef-compare-125mhz`), whose pins the floorplan places as in release 1.2 | sign-off goals, `make check-floorplan-top` |
 | release 1.1: bin_slice power at most 13.3 mW (at the workload) | 9.59 mW (15.68 in release 1.0); about 12.7 mW estimated at the specified operating point | 10.42 mW; about 13.7 mW estimated at the specified operating point | base: 10.42 mW / 125 MHz, goal 14.4 mW: 11.38 mW | sign-off goal, runs/records |
-| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | base: 48.59 mW / 125 MHz, goal 64.0 mW: 53.92 mW | sign-off goal, runs/records |
-| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | base: 112 / 125 MHz: 72 | `make cell-budget` |
-| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | base: 104,204 / 125 MHz, at most 106,650: 104,618 | `make cell-budget` |
-| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | base: strip 414 (1.75%), worst 96.4 um; top 477 (5.07%), worst 93.9 um / 125 MHz: strip 414 (1.74%), worst 96.0 um; top 477 (4.97%), worst 93.9 um | `make spare-report` |
+| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | base: 48.85 mW / 125 MHz, goal 64.0 mW: 53.56 mW | sign-off goal, runs/records |
+| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | base: 112 / 125 MHz: 73 | `make cell-budget` |
+| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | base: 104,181 / 125 MHz, at most 106,650: 104,348 | `make cell-budget` |
+| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | base: strip 414 (1.75%), worst 96.4 um; top 477 (5.08%), worst 94.1 um / 125 MHz: strip 414 (1.74%), worst 96.0 um; top 477 (5.11%), worst 95.7 um | `make spare-report` |
 | release 1.2: at most 2 surviving mutants in each set of the sign-off's draw | - | strip 4 and 4 (not met); top 0 and 0 | strip 4 and 4 (not met), top 0 and 0, in both grades | sign-off of each level |
-| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | not drawn again; the top's RTL changed with the clocked resets, and the sign-off's own draw leaves no survivor at either top | runs/mutant_survivors.rst |
-| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | base: 4 x 20,172 + 4,867 = 85,555 after synthesis, 104,204 placed / 125 MHz: 4 x 20,276 + 4,948 = 86,052 after synthesis, 104,618 placed; 2,133 spares apart in each | design plan, Units |
+| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | not drawn again; the top's RTL changed with the clocked resets and with release 1.7, and the sign-off's own draw leaves no survivor at either top | runs/mutant_survivors.rst |
+| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | base: 4 x 20,172 + 4,885 = 85,573 after synthesis, 104,181 placed / 125 MHz: 4 x 20,276 + 4,963 = 86,067 after synthesis, 104,348 placed; 2,133 spares apart in each | design plan, Units |
 | 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | the same | the same in both grades | layout |
 
 The tables of releases 1.3 to 1.5 below name the targets of their own commits; ECO 1's metal change and its checks run at commit 7cab790.
@@ -152,6 +161,16 @@ Release 1.5's own targets, the 125 MHz grade beside the base grade (runs/speed_g
 | `make signoff` of both grades in about 150 minutes | 141 minutes (8,473 s) on a fresh clone of commit 5d4d35e, exit 0 | runs/release_1_5.rst |
 | CI within 20 minutes with the grade's lock, design and early checks and its strip to global placement | .ci/run passed in 525 s (under 9 minutes) on a fresh clone of commit a38240f with an empty home | `make ci` |
 
+Release 1.7's own targets (runs/whole_at_reset.rst):
+
+| target | release 1.7 | where |
+|---|---|---|
+| a register file write, and a copy with its status and acknowledge, take effect in every register that they touch at one edge, or in none, whatever the time of a reset's fall, in both domains | the write is decided from `address_full`, `data_full` and `response_full`, which take the clocked reset, and the start of frame that sets BUSY and makes the copy from `sof_accepted`, a register whose input the core reset gates; the readies, valids, `irq` and the stream still fall at once | `eco/rtl_whole.patch`, design plan (Clocks, resets and modes) |
+| the outcome stated in the interface specification | Resets (a write with both handshakes before an AXI reset's fall is performed at the next edge in full; a core reset's fall and the start of frame), Commit (a core reset at the copy edge leaves the copy made) and Where requests meet; plan, review S4 and the integration notes match | interface specification |
+| a test of the project's bench that fails before the mend and passes after it | bench run `reset_edge` adds a status clear and a COMMIT performed at the edge where an AXI reset falls and core resets 1 ns before n0 + 1 and n0; it passes on the patched sources; on the sources without the mend it fails, plainly and under the late-arrival emulation of `clear_toggle`, `clear_mask`, `commit_ack` and the status bits (`make reset-edge-whole-fault`), and the sign-off's two new fault cases of each top fail it | sign-off bench and faults, `make reset-edge`, `make reset-edge-whole-fault` |
+| every configuration that changes signed off again | hawkfish 31 checks and hawkfish_125mhz 31, SIGNOFF PASS with `--record`; the strips' DEFs and filled GDS unchanged, their sign-offs of release 1.6 stand | sign-off of each top |
+| flat timing and the clock skew window, reset checks, latency, hand-off views, floorplan check and cell budget repeated | all pass in both grades; figures in the targets table above and the integration notes (Clocks) | `make signoff` checks, `make grade-125mhz-checks` |
+
 Release 1.6's own targets (runs/clocked_resets.rst):
 
 | target | release 1.6 | where |
@@ -173,7 +192,7 @@ Release 1.6's own targets (runs/clocked_resets.rst):
 
 | command | does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks of the top, and lock and design of the other levels; `bin_slice` through global placement with its floorplan and scan check and fault case, and the equivalence proof; the top's floorplan check on its floorplan and global placement, and its fault case; the four-state reset check, the reset-edge run and their fault cases; sign-off's early checks of both levels of both grades |
+| `make ci` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutants checks of the top, and lock and design of the other levels; `bin_slice` through global placement with its floorplan and scan check and fault case, and the equivalence proof; the top's floorplan check on its floorplan and global placement, and its fault case; the four-state reset check, the reset-edge run and its fault cases; sign-off's early checks of both levels of both grades |
 | `make sources` | the patches in `eco/` applied to a copy of the RTL, bench and model in `build/src`, from which both grades' tops are built (design plan, Functional changes) |
 | `make bin_slice`, `make views`, `make hawkfish`, `make top-views` | each level from its RTL to `build/BLOCK/final.gds`, the strip's LEF and timing views, and the top's abstract, timing views and constraints per mode |
 | `make fill` | each level's GDS with its fill, `build/BLOCK/filled.gds`, which the sign-off, the hand-off and the kit's extra rules take |
@@ -191,7 +210,7 @@ Release 1.6's own targets (runs/clocked_resets.rst):
 | `make eco-round-bin_slice ECO_PARASITICS=DIR`, `make eco-round-hawkfish ...` | one round of the ECO stage on the level's final database, timed with the sign-off's parasitics in DIR |
 | `make survivor-proofs` | the proofs that the strip's surviving mutants change no output of the top from reset, each with a fault case that must fail |
 | `make reset-check`, `make reset-check-netlist`, `make reset-check-routed` | the four-state reset check on the RTL and on the synthesized and routed netlists |
-| `make reset-edge`, `make reset-edge-fault` | bench run `reset_edge` with a reset fall that reaches two register-file registers on different edges emulated, and the timing of both clocked resets asserted; the fault case, a clocked reset that falls at once, must fail |
+| `make reset-edge`, `make reset-edge-fault`, `make reset-edge-whole-fault` | bench run `reset_edge` with a reset fall that reaches the registers of one write or one copy on different edges emulated, and the timing of both clocked resets asserted; the fault cases, a clocked reset that falls at once and the sources without `eco/rtl_whole.patch`, must fail |
 | `make bus-report` | the bus plan's figures from the routed top |
 | `make drc-extra` | the kit's DRC deck, extra rules included, on the top's GDS (over an hour) |
 | `make pictures` | the layout pictures in `runs/` |
@@ -222,6 +241,14 @@ The team tools, their versions and the step that each runs are listed in
 
 ## Closed and open
 
+Closed in release 1.7: writes and copies that meet a reset's fall. A register file write and a
+start of frame with its copy, status and commit acknowledge are decided from registers that
+change only at clock edges, so a fall reaches each whole at one edge or not at all; a write whose
+handshakes were both made before an AXI reset's fall is performed in full at the next edge, and a
+core reset acting at the copy edge leaves the copy made (interface specification, Resets, Commit,
+Where requests meet). Bench run `reset_edge` tests both at the edge of the fall and fails on the
+sources without the change, plainly and under the late-arrival emulation, and both tops are laid
+out again and signed off (runs/whole_at_reset.rst).
 Closed in release 1.6: the reset of one domain that falls close to a clock edge. The registers
 that the other domain reads (the register file's tables, `commit_pending`, `clear_mask` and
 `clear_toggle`, and the core's status bits) take a clocked copy of their domain's reset, so that
@@ -260,18 +287,28 @@ plan as built, and the kit's extra DRC rules on the top's GDS (no marker).
 
 Open:
 
-- Release 1.6 was signed off level by level on the working build (runs/clocked_resets.rst); no
-  clean `make signoff SIGNOFF_FLAGS=--release` of it has been run, so `release: true` is not
-  recorded for any of its levels.
-- The 125 MHz grade's thinnest hold margin is at the fast corner on the output port path
-  `u_merge.hist_out_data[63]` to `hist_out_data[63]`: +0.009 ns in flat timing and +0.013 ns with
-  the fill estimate; its top's sign-off reads +0.027 ns. They pass, with the thinnest margins of the
-  release. The base top's sign-off hold is +0.032 ns.
-- The bench emulates a reset fall that reaches two registers at different edges only for
-  `clear_mask` against `clear_toggle` and `commit_pending` against the tables, by one edge, in
-  `make reset-edge`; table bytes are not skewed against one another, and on the core side only
-  the assertion that the clocked reset changes at a clock edge checks the status registers. The
-  specification's a + 3 case, a fall within the first flip-flop's setup time, is not simulated.
+- Release 1.7's tops were signed off one after the other on the working build, on the strips'
+  sign-offs of release 1.6 (runs/whole_at_reset.rst); no clean `make signoff SIGNOFF_FLAGS=--release`
+  of release 1.6 or 1.7 has been run, so `release: true` is not recorded for any of their levels.
+- `sof_accepted`'s input reads the raster timer, the input register and the core's copy of
+  `LINE_PERIOD`, which the core reset changes at once, beside the reset's own gate, and the gate
+  comes at the end of the core reset's buffer tree. A reading of the routed tops
+  (runs/whole_at_reset.rst, Open) finds the gate closing up to 0.26 ns (slow) and 0.10 ns (fast)
+  after the earliest such change in the base top, 0.55 and 0.21 ns in the 125 MHz top. A reset
+  falling in that window before an edge where a start-of-frame beat comes inside a running frame
+  (otherwise a raster error) can take it as a start, whole with its copy and status. No project
+  check, bench run or emulation covers this; the mend (an input that takes no register that the
+  reset clears at once, or a gate that closes first by construction) was not made in release 1.7.
+- The survivor proofs ran in full once on release 1.7's build; the two of `commit_copy`, whose
+  harness had to follow the renamed start of frame, were then run alone and ended as expected, and
+  the full set was not run again after that change (runs/whole_at_reset.rst).
+- The thinnest hold margins are the tops' sign-offs at the fast corner: +0.032 ns in the base top
+  and +0.034 ns in the 125 MHz top; flat, +0.044 and +0.034 ns.
+- The bench's late-arrival emulation gives one register of a write or a copy (`clear_mask`,
+  `clear_toggle`, `commit_pending`, `commit_ack`, the status bits) its value from before the fall,
+  by one edge, in `make reset-edge`; table bytes are not skewed against one another, no run reads
+  back a table register written at the edge of an AXI reset's fall, and the specification's a + 3
+  case, a fall within the first flip-flop's setup time, is not simulated.
 - ECO 1's change in `hf_config` (the commit acknowledge without reset) has no fault case any
   more: with the clocked reset, the old acknowledge clears two edges after a core reset acts, after
   the register side has sampled it, so bench run `commit_reset` passes without the change. The
@@ -279,11 +316,11 @@ Open:
 - ECO 1's metal change on release 1.2's top (`flow/hawkfish_eco1/`, `signoff/hawkfish_eco1.toml`,
   `designs/hawkfish_eco1.json`) and the frozen top are no longer built; they run at commit 7cab790.
 - The base top keeps 56 hold and delay cells, mostly buffers of AXI inputs and hold
-  buffers on paths between gated branches; their causes were not sorted again for release 1.6.
+  buffers on paths between gated branches; their causes were not sorted again for release 1.7.
 - `clk_axi` is built later than the `clk_core` registers that capture from it, through a chain of
-  buffers at its port; by the sign-off of release 1.6 its mean arrival is 0.021 ns after
-  `clk_core`'s at the fast corner and 0.036 ns at the slow one in the base top, and 0.051 and
-  0.104 ns in the 125 MHz top. The skew window at the pins allows for it (integration notes, Clocks).
+  buffers at its port; by the sign-off of release 1.7 its mean arrival is 0.034 ns after
+  `clk_core`'s at the fast corner and 0.069 ns at the slow one in the base top, and 0.029 and
+  0.164 ns in the 125 MHz top. The skew window at the pins allows for it (integration notes, Clocks).
 - The 125 MHz grade's figures with the fill are estimates, as the base grade's (below); its
   strip's worst setup with the fill estimate is +0.123 ns on the halo shift to lane stage C.
 - Mutants: the target of at most two survivors in each set of the sign-off's draw is missed in
@@ -294,8 +331,6 @@ Open:
   clock inverted in the top's draw 2).
 - No bench run writes COMMIT or a table exactly on the second `clk_axi` edge after a copy, where
   the specification now says the write is accepted (design review E4).
-- A core reset that falls within a path delay of the copy edge gives one of the two stated
-  outcomes by reading; this was not checked in timing.
 - Spares: the top carries 5.0% of its cells as spares, not about 1%, because its logic is spread
   so thinly that the 100 um reach needs 53 clusters. The spare flip-flops and their clock
   branches raise the power at the specified operating point to an estimated 13.7 mW a strip and
