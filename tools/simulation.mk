@@ -53,7 +53,7 @@ $(POPPY) sim $(SIM_MODELS) -v $(SIM_CELLS) $(1) $(subst $(SRC)/,$(or $(4),$(SRC)
 	  tail -1 $(EDGE_DIR)/$(2).log
 endef
 
-.PHONY: reset-edge reset-edge-fault reset-edge-whole-fault
+.PHONY: reset-edge reset-edge-fault reset-edge-whole-fault reset-edge-events-fault
 reset-edge: sources
 	mkdir -p $(EDGE_DIR)
 	$(call reset_edge,$(RTL_FILES),rtl,)
@@ -67,11 +67,13 @@ reset-edge-fault: sources tests/cases/hf_reset_sync_unclocked.sv
 	grep -q 'u_config.rst_n changed to 0 between clk_core edges' $(EDGE_DIR)/fault.log
 	grep -q 's_axi_rdata 00000200, expected 00000204' $(EDGE_DIR)/fault.log
 
-# The same run on a copy with every patch in eco/ but rtl_whole.patch, where a write and a copy are
-# decided from registers that the reset clears at once. It must fail on the write and the copy that
-# meet a reset fall, in each split that the wrapper emulates.
+# The same run on a copy with every patch in eco/ but rtl_whole.patch, rtl_events.patch, which
+# applies only on top of it, and bench_events.patch, whose emulation reads sof_accepted, a register
+# that rtl_whole.patch adds. A write and a copy are there decided from registers that the reset
+# clears at once. It must fail on the write and the copy that meet a reset fall, in each split that
+# the wrapper emulates.
 WHOLE_FAULT_SRC := $(EDGE_DIR)/whole-fault-src
-WHOLE_FAULT_PATCHES := $(filter-out eco/rtl_whole.patch,$(SRC_PATCHES))
+WHOLE_FAULT_PATCHES := $(filter-out eco/rtl_whole.patch eco/rtl_events.patch eco/bench_events.patch,$(SRC_PATCHES))
 
 reset-edge-whole-fault:
 	rm -rf $(WHOLE_FAULT_SRC)
@@ -88,3 +90,29 @@ reset-edge-whole-fault:
 	grep -q 'status_flags take 001 from before the reset' $(EDGE_DIR)/whole-fault.log
 	grep -q 's_axi_rdata 00000300, expected 00000200' $(EDGE_DIR)/whole-fault.log
 	grep -q ': hist_out$$' $(EDGE_DIR)/whole-fault.log
+
+# The same run on a copy with every patch in eco/ but rtl_events.patch, where the start of frame and
+# the status events are decided from the input register and the raster timer, which the reset clears
+# at once. It must fail where the timer takes the fall an edge before the input register: a start of
+# frame inside a frame and in the flush (copy made, irq, the commit lost, the next frame's output),
+# and a beat of a running line seen as dropped.
+EVENTS_FAULT_SRC := $(EDGE_DIR)/events-fault-src
+EVENTS_FAULT_PATCHES := $(filter-out eco/rtl_events.patch,$(SRC_PATCHES))
+
+reset-edge-events-fault:
+	rm -rf $(EVENTS_FAULT_SRC)
+	mkdir -p $(EVENTS_FAULT_SRC)
+	cp -r rtl tb model $(EVENTS_FAULT_SRC)/
+	for patch in $(EVENTS_FAULT_PATCHES); do patch -p1 -F0 -s -d $(EVENTS_FAULT_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	$(call reset_edge,$(subst $(SRC)/,$(EVENTS_FAULT_SRC)/,$(RTL_FILES)),events-fault,+max_errors=1000000,$(EVENTS_FAULT_SRC))
+	grep -q '^BENCH FAIL' $(EDGE_DIR)/events-fault.log
+	grep -q 'sof_accepted takes 1 from before the reset' $(EDGE_DIR)/events-fault.log
+	grep -q 'STATUS read at r + 2 gave 00000505, expected 500' $(EDGE_DIR)/events-fault.log
+	grep -q 'STATUS read at r + 2 gave 00000501, expected 500' $(EDGE_DIR)/events-fault.log
+	grep -q 'irq high after the ignored start of frame' $(EDGE_DIR)/events-fault.log
+	grep -q 'read of 004 gave 00000200, test expects 00000300' $(EDGE_DIR)/events-fault.log
+	grep -q 'read of 004 gave 00000600, test expects 00000401' $(EDGE_DIR)/events-fault.log
+	grep -q ': hist_out$$' $(EDGE_DIR)/events-fault.log
+	grep -q 'STATUS read at a + 1 gave 00000604, expected 600' $(EDGE_DIR)/events-fault.log
+	grep -q 'STATUS read at a + 2 gave 00000604, expected 600' $(EDGE_DIR)/events-fault.log
+	grep -q 'irq high at a core reset across a line' $(EDGE_DIR)/events-fault.log
