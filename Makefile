@@ -299,7 +299,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-signoff ci-early signoff
 ci: ci-signoff ci-flow check-floorplan-fault reset-check reset-check-fault reset-edge reset-edge-fault reset-edge-whole-fault \
-    ci-early ci-early-125mhz
+    reset-edge-events-fault ci-early ci-early-125mhz
 
 ci-signoff: sources
 	$(SIGNOFF) run signoff/hawkfish.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-hawkfish
@@ -331,8 +331,8 @@ SIGNOFF_PAIR_CORES ?= 7
 .PHONY: signoff-base signoff-125mhz
 signoff: bin_slice views hawkfish top-views fill grade-125mhz grade-125mhz-views
 	$(MAKE) -j2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-base signoff-125mhz
-	$(MAKE) reset-check reset-check-netlist reset-check-routed reset-edge reset-edge-fault reset-edge-whole-fault flat-timing \
-	  scan-check latency-netlist handoff-check handoff-check-fault check-floorplan-final cell-budget cell-budget-fault \
+	$(MAKE) reset-check reset-check-netlist reset-check-routed reset-edge reset-edge-fault reset-edge-whole-fault reset-edge-events-fault \
+	  flat-timing scan-check latency-netlist handoff-check handoff-check-fault check-floorplan-final cell-budget cell-budget-fault \
 	  spare-report spare-report-fault scan-offchain-fault survivor-proofs records fill-timing fill-timing-fault
 	$(MAKE) grade-125mhz-checks
 
@@ -447,11 +447,14 @@ eco-round-%:
 	$(MAKE) -W $(BUILD)/$*/7_route.odb $(BUILD)/$*/final.gds
 
 # PATCHED SOURCES
-# The patches in eco/ applied to a copy of the RTL, the bench and the model, in name order: ECO 1's
-# commit handshake and the clocked resets. rtl/, tb/ and model/ stay as released; both grades' tops
-# and their benches take the copy.
+# The patches in eco/ applied to a copy of the RTL, the bench and the model: ECO 1's commit handshake,
+# the clocked resets, writes and copies whole at a reset's fall, and the start of frame and status
+# events from edge-only registers. rtl/, tb/ and model/ stay as released; both grades' tops and their
+# benches take the copy. Each patch is made against the tree that the ones before it leave, so the
+# order is listed, not taken from the names; a listed patch that is missing stops the build.
 SRC := $(BUILD)/src
-SRC_PATCHES := $(sort $(wildcard eco/*.patch))
+SRC_PATCHES := eco/bench.patch eco/bench_reset.patch eco/bench_whole.patch eco/bench_events.patch \
+               eco/rtl.patch eco/rtl_reset.patch eco/rtl_whole.patch eco/rtl_events.patch
 
 # The copy is made in $(SRC).new and only files whose content differs replace those in $(SRC), so that
 # a patch of the bench alone leaves the RTL's dates, and the synthesis and layout made from them, as

@@ -107,18 +107,18 @@ are in runs/.
    * - S4
      - medium
      - An asynchronous reset of one domain changes registers that the other domain samples inside its setup window.
-     - Registers read by the other domain take a clocked copy of the reset synchronously, the reset input through two flip-flops of their own clock without a clear, so both edges fall on a clock edge, all of them change at one edge, and the paths are timed. A register file write, and a start of frame with its copy, status and acknowledge, are decided from registers that the asynchronous reset does not clear, so a fall reaches each of them whole at one edge or not at all (interface specification, Resets and Commit).
-     - Sign-off crossings (reset scheme) and timing of the clk_axi to clk_core paths; bench ``resets``, ``commit_reset`` and ``reset_edge``, the latter also under the late-arrival emulation, in which a fall reaches the registers of one write or one copy at different edges.
+     - Registers read by the other domain take a clocked copy of the reset synchronously, the reset input through two flip-flops of their own clock without a clear, so both edges fall on a clock edge, all of them change at one edge, and the paths are timed. A register file write, a start of frame with its copy, status and acknowledge, and the core's status events are decided from registers that the asynchronous reset does not clear (on the core side, edge-only copies of the input register's markers, the raster timer and the line period, gated by the reset), so a fall reaches each of them whole at one edge or not at all (interface specification, Resets and Commit).
+     - Sign-off crossings (reset scheme) and timing of the clk_axi to clk_core paths; bench ``resets``, ``commit_reset`` and ``reset_edge``, the latter also under the late-arrival emulation, in which a fall reaches the registers of one write or one copy at different edges, and reaches the raster timer one edge before the input register and the start of frame's gate.
    * - S5
      - medium
      - A restart after an input error, while rows still leave, either loses those rows or runs two schedules into the single-port SRAMs.
      - A start of frame is refused, as a raster error, until the flush after the frame's last complete row has ended.
      - Bench ``raster``: restarts in the flush at all eight pixel phases and one edge before idle.
    * - S6
-     - low
-     - ``sof_accepted`` takes its input from the raster timer, the input register and the core's copy of ``LINE_PERIOD``, which a core reset changes at once, as well as from the reset's gate, which comes at the end of the reset's buffer tree. A fall that changes one of them before the gate closes can raise the input for that time, so a start-of-frame beat inside a running frame could be taken as a start, whole with its copy and status.
-     - Not mended in release 1.7: the input would need to take no register that the reset changes at once, or a gate that closes first by construction.
-     - A reading of the routed tops' timing gives the window (base 0.26 ns slow, 0.10 ns fast; 125 MHz 0.55 and 0.21 ns; runs/whole_at_reset.rst); no bench run, emulation or project check covers it.
+     - medium
+     - The status bits and ``sof_accepted``, which the core reset does not clear at once, took their next state from logic that reads the input register, the raster timer and the core's copy of ``LINE_PERIOD``, which it clears at once, and from the reset's gate at the end of its buffer tree. A fall that reaches these registers at different times could set DROPPED or RASTER_ERR, clear BUSY, or take a start-of-frame beat inside a running frame or its flush as a start, whole with its copy, between the fall and the status bits' reset edge.
+     - The start of frame and the status events are decided from edge-only copies of those registers in ``hf_input`` and ``hf_config``, which take the reset synchronously and equal the registers that they repeat while it is high, and are gated by the reset, their only input that changes between edges (design plan, Clocks, resets and modes; interface specification, Resets).
+     - Bench ``reset_edge`` under the late-arrival emulation in which the fall reaches the raster timer one edge before the input register and the start of frame's gate: a start-of-frame beat inside a running frame and one in the flush, each with a commit pending, at the edge where a core reset acts, and a core reset across a running line, checked on STATUS, ``irq`` and the next frame's output; ``make reset-edge-events-fault`` runs it on the sources without the change and requires those failures; the assertion in ``hf_input`` that the copies equal the registers, in every RTL simulation.
    * - F1
      - high
      - A slice of 420 um is 111.11 rows, so only one slice stands on the row grid and each channel of 22.68 um holds five whole rows, not six.

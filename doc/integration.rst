@@ -97,8 +97,9 @@ Resets
   inside the block through two-flop synchronizers. The registers that the other domain reads take
   each reset through two more flip-flops of its clock, two edges after the first edge that samples
   it low. The chip must hold each low for at least two edges of its clock. A register file write,
-  and a start of frame with its copy, are decided from registers that change only at clock edges,
-  so a fall at any time takes each of them whole or not at all. A reset of one domain alone has
+  a start of frame with its copy, and the core's status events are decided from registers that
+  change only at clock edges, so a fall at any time takes each of them whole or not at all, and
+  sets no status bit that the state before it does not give. A reset of one domain alone has
   the outcome that the interface specification gives (Resets).
 * The reset ports have no hold check and must reach the synchronizers and the clocked copies'
   first flip-flops within one core period

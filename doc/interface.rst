@@ -230,7 +230,9 @@ made, when ``COMMIT_PENDING`` falls and which tables the core runs depend only o
 the phase of ``clk_axi``:
 
 * At or before edge n0, the reset stops the start of frame: the beat is ignored, no copy is made,
-  and the commit stays pending and is taken at the next accepted start of frame.
+  and the commit stays pending and is taken at the next accepted start of frame. A start-of-frame
+  beat that comes inside a frame or in its flush is not a start of frame at any edge, with or
+  without a reset, so it makes no copy (see Resets).
 * At the copy edge n0 + 1 or later, the copy is made at n0 + 1 with ``STATUS.COMMIT_DONE`` set and
   ``STATUS.DEFAULTS`` cleared, and the handshake finishes as it would without the reset.
   ``COMMIT_PENDING`` falls within two ``clk_axi`` edges after the copy, or stays low if it has
@@ -281,11 +283,14 @@ edge a + 2, or at a + 3 when the fall comes so close before edge a that the firs
 flip-flops samples it only at a + 1; below, this is their reset edge. They leave reset with the
 rest of the domain, so that the edges after the release are the same for all registers.
 
-A write of the register file, and a start of frame with its copy, are decided from registers that
-change only at clock edges. The registers that one write or one copy changes therefore all take it
-at one edge, or none of them does, whatever the time of a reset's fall. A fall that comes within a
+A write of the register file, a start of frame with its copy, and the core's status events are
+decided from registers that change only at clock edges. The registers that one write or one copy
+changes therefore all take it at one edge, or none of them does, and no status bit takes a value
+that neither the state before the fall nor the reset gives, whatever the time of a reset's fall and
+whatever the order in which it reaches the registers that it clears. A fall that comes within a
 flip-flop's setup time before an edge may count for that edge or for the next one; the registers
-that one write or one copy changes then all take the same of the two outcomes below.
+that one write or one copy changes then all take the same of the two outcomes below, and each status
+bit takes at that edge either the event decided before the fall or none.
 
 Core reset alone (``rst_core_n`` low):
 
@@ -301,7 +306,10 @@ Core reset alone (``rst_core_n`` low):
   From the fall to that edge no event sets a status bit, but for a start of frame accepted at the
   edge before the fall, edge a - 1: it sets ``BUSY`` at edge a and, with a commit pending, makes its
   copy there (see Commit). The bits keep their values but for that and the clears that software
-  writes. A STATUS read loaded at a ``clk_axi`` edge after the reset edge returns the core bits'
+  writes; ``BUSY`` is not cleared by the end of the frame that the reset stops.
+* A beat presented for edge a is a start of frame only if it would be one without the reset: a
+  start-of-frame beat inside a running frame or in its flush is never taken as a start of frame,
+  whichever edge the fall counts for. A STATUS read loaded at a ``clk_axi`` edge after the reset edge returns the core bits'
   reset values; one loaded at the reset edge or before returns the values from before it.
 * The register file keeps its values, except that ``COMMIT_PENDING`` falls when a copied commit
   finishes its handshake.
@@ -351,6 +359,10 @@ write with both handshakes before an AXI reset   performed at the next ``clk_axi
 write with a handshake missing at an AXI reset   lost; the AXI reset itself clears no core status bit
 core reset acting at or before edge n0           the start of frame is ignored, no copy, the commit stays
                                                  pending (see Commit)
+core reset acting at the edge of a start-of-     not a start of frame: no copy, no status bit, the commit
+frame beat inside a frame or in its flush        stays pending (see Resets)
+core reset across a running line                 no status bit set between the fall and the status bits'
+                                                 reset edge, ``irq`` unchanged (see Resets)
 core reset acting at the copy edge or later      the copy is made at n0 + 1 with its status, the handshake
                                                  finishes, reset tables (see Commit)
 core and AXI reset during a commit               the commit is cancelled or finished, and in both cases the

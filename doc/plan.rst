@@ -303,8 +303,17 @@ shift      both ports       40 ns     scan shift at 25 MHz, each domain on chain
   ``response_full`` of ``hf_regs``, which take the clocked copy; the write's holding registers load
   while these are clear. The start of frame that sets BUSY and makes the copy, with COMMIT_DONE,
   DEFAULTS and the commit acknowledge, comes from ``sof_accepted`` of ``hf_input``, a register of its
-  own whose input the core reset gates. The readies, the response and the input register still
-  fall at once.
+  own. Its input and the core's status events (DROPPED, RASTER_ERR and BUSY's clear at the frame's
+  end) are decided from edge-only copies in ``hf_input`` of the input register's markers and of the
+  raster timer's state that the schedule checks read, and from ``line_period_event`` of
+  ``hf_config``, the core's line period again: these take the core reset synchronously from
+  ``rst_sync_n``, so they change only at clock edges and equal the registers that they repeat while
+  the reset is high (an assertion in ``hf_input`` checks it in every simulation of the RTL). The
+  decisions are gated by ``rst_sync_n`` itself, their only input that changes between edges, so at
+  the edge after a fall each of these registers takes the next state from before the fall or the
+  one the reset gives, whatever the order in which the fall reaches the registers that it clears.
+  The readies, the response, the input register, the raster timer and the core's tables still clear
+  at once.
 * Both clock trees at the top, and the branch to the east column, are built to one insertion
   delay that matches the slices' internal clock latency, at both corners.
 * Modes: ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1). Full
@@ -575,8 +584,9 @@ the slack at both corners before and after, to its log, and lists each change in
 Functional changes
 ------------------
 
-Changes to the function after the RTL freeze are patches, applied in name order to a copy of the
-RTL, bench and model by ``make sources`` (``build/src``); ``rtl/``, ``tb/`` and ``model/`` stay as
+Changes to the function after the RTL freeze are patches, applied in the order that the Makefile
+lists (``SRC_PATCHES``: the bench's, then the RTL's, each in the order of the table below) to a copy
+of the RTL, bench and model by ``make sources`` (``build/src``); ``rtl/``, ``tb/`` and ``model/`` stay as
 released, and the lock holds them. Both grades' tops are synthesized and laid out from the copy; the
 strips' RTL has no patch.
 
@@ -593,6 +603,9 @@ patches                                     change                      first in
 ``eco/bench_whole.patch``                   frame with its copy, whole  again
                                             at a reset's fall (Resets,
                                             Commit)
+``eco/rtl_events.patch``,                   start of frame and status   release 1.8, with both tops laid out
+``eco/bench_events.patch``                  events from edge-only       again
+                                            registers (Resets, Commit)
 ==========================================  ==========================  ==========================================
 
 ECO 1 was made in metal on release 1.2's routed top: spare cells rewired, four nets rerouted, no cell
@@ -601,7 +614,10 @@ to the enables of 117 clock gates, the data of every table byte and the status r
 the spares near them can carry, so both tops are laid out again from the patched copy and ECO 1's
 metal change is no longer built. The decisions of release 1.7 add two flip-flops, move two others
 from the asynchronous reset to the clocked one and move the write's holding-register gates, the
-status bits and the copy onto them, so both tops are laid out again for it too. ECO 1's scripts
+status bits and the copy onto them, so both tops are laid out again for it too. Release 1.8's edge-only
+copies add 36 flip-flops and their logic to ``hf_input`` and ``hf_config`` and move the start of frame's
+and the status events' inputs onto them, again more than spare cells can carry, so both tops are laid
+out again from the patched copy. ECO 1's scripts
 (``flow/hawkfish_eco1``, ``signoff/hawkfish_eco1.toml``, ``designs/hawkfish_eco1.json``) stay in the
 tree, outside the build and CI, and run at commit 7cab790.
 
