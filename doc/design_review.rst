@@ -117,7 +117,7 @@ are in runs/.
    * - S6
      - medium
      - The status bits and ``sof_accepted``, which the core reset does not clear at once, took their next state from logic that reads the input register, the raster timer and the core's copy of ``LINE_PERIOD``, which it clears at once, and from the reset's gate at the end of its buffer tree. A fall that reaches these registers at different times could set DROPPED or RASTER_ERR, clear BUSY, or take a start-of-frame beat inside a running frame or its flush as a start, whole with its copy, between the fall and the status bits' reset edge.
-     - The start of frame and the status events are decided from edge-only copies of those registers in ``hf_input`` and ``hf_config``, which take the reset synchronously and equal the registers that they repeat while it is high, and are gated by the reset, their only input that changes between edges (design plan, Clocks, resets and modes; interface specification, Resets).
+     - The start of frame and the status events are decided from edge-only copies in ``hf_input`` of the input register and the raster timer, which take the reset synchronously and equal the registers that they repeat while it is high, and from the core's copy of ``LINE_PERIOD``, which now takes the reset synchronously too, and are gated by the reset, their only input that changes between edges (design plan, Clocks, resets and modes; interface specification, Resets).
      - Bench ``reset_edge`` under the late-arrival emulation in which the fall reaches the raster timer one edge before the input register and the start of frame's gate: a start-of-frame beat inside a running frame and one in the flush, each with a commit pending, at the edge where a core reset acts, and a core reset across a running line, checked on STATUS, ``irq`` and the next frame's output; ``make reset-edge-events-fault`` runs it on the sources without the change and requires those failures; the assertion in ``hf_input`` that the copies equal the registers, in every RTL simulation.
    * - F1
      - high

@@ -300,7 +300,9 @@ Core reset alone (``rst_core_n`` low):
   of frame sampled at edge 1 or 2 after the release is ignored; from edge 3 on it is accepted.
   Beats sampled while the core is in reset, edges 1 and 2 after the release included, set no
   status bit.
-* The core's tables return to their reset values at once. A commit that meets the reset is taken
+* The core's tables return to their reset values at once, but for its copy of ``LINE_PERIOD``,
+  which does so at edge a (edge a + 1 for a fall within the setup time): the raster timer, its only
+  reader, is cleared at once and held until the release. A commit that meets the reset is taken
   or finished as Commit states.
 * At the status bits' reset edge ``STATUS.DEFAULTS`` is set and the other core status bits clear.
   From the fall to that edge no event sets a status bit, but for a start of frame accepted at the

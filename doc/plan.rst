@@ -305,15 +305,16 @@ shift      both ports       40 ns     scan shift at 25 MHz, each domain on chain
   DEFAULTS and the commit acknowledge, comes from ``sof_accepted`` of ``hf_input``, a register of its
   own. Its input and the core's status events (DROPPED, RASTER_ERR and BUSY's clear at the frame's
   end) are decided from edge-only copies in ``hf_input`` of the input register's markers and of the
-  raster timer's state that the schedule checks read, and from ``line_period_event`` of
-  ``hf_config``, the core's line period again: these take the core reset synchronously from
-  ``rst_sync_n``, so they change only at clock edges and equal the registers that they repeat while
+  raster timer's state that the schedule checks read, and from the core's copy of ``LINE_PERIOD``
+  in ``hf_config``: these take the core reset synchronously from ``rst_sync_n``, so they change
+  only at clock edges, and the copies in ``hf_input`` equal the registers that they repeat while
   the reset is high (an assertion in ``hf_input`` checks it in every simulation of the RTL). The
   decisions are gated by ``rst_sync_n`` itself, their only input that changes between edges, so at
   the edge after a fall each of these registers takes the next state from before the fall or the
   one the reset gives, whatever the order in which the fall reaches the registers that it clears.
-  The readies, the response, the input register, the raster timer and the core's tables still clear
-  at once.
+  The readies, the response, the input register, the raster timer and the core's other tables
+  still clear at once; the copy of ``LINE_PERIOD``, read only by the raster timer, takes its reset
+  value at the first edge.
 * Both clock trees at the top, and the branch to the east column, are built to one insertion
   delay that matches the slices' internal clock latency, at both corners.
 * Modes: ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1). Full
@@ -615,9 +616,10 @@ the spares near them can carry, so both tops are laid out again from the patched
 metal change is no longer built. The decisions of release 1.7 add two flip-flops, move two others
 from the asynchronous reset to the clocked one and move the write's holding-register gates, the
 status bits and the copy onto them, so both tops are laid out again for it too. Release 1.8's edge-only
-copies add 36 flip-flops and their logic to ``hf_input`` and ``hf_config`` and move the start of frame's
-and the status events' inputs onto them, again more than spare cells can carry, so both tops are laid
-out again from the patched copy. ECO 1's scripts
+copies add 24 flip-flops and their logic to ``hf_input``, move the copy of ``LINE_PERIOD`` from the
+copy's clock gate and the asynchronous reset to the free clock and the synchronous one, and move the
+start of frame's and the status events' inputs onto them, again more than spare cells can carry, so
+both tops are laid out again from the patched copy. ECO 1's scripts
 (``flow/hawkfish_eco1``, ``signoff/hawkfish_eco1.toml``, ``designs/hawkfish_eco1.json``) stay in the
 tree, outside the build and CI, and run at commit 7cab790.
 

@@ -1,51 +1,33 @@
---- a/rtl/hawkfish.sv
-+++ b/rtl/hawkfish.sv
-@@ -91,6 +91,7 @@
-   logic        ctl_eol;
-   logic        ctl_eof;
-   logic [11:0] line_period;
-+  logic [11:0] line_period_event;
- 
-   hf_input u_input (
-     .clk           (clk_core),
-@@ -102,6 +103,7 @@
-     .hist_in_eol   (hist_in_eol),
-     .hist_in_eof   (hist_in_eof),
-     .line_period   (line_period),
-+    .line_period_event (line_period_event),
-     .beat_data     (beat_data),
-     .hist_valid    (hist_valid),
-     .hist_beat     (hist_beat),
-@@ -228,6 +230,7 @@
-     .raster_error      (raster_error),
-     .dropped           (dropped),
-     .line_period       (line_period),
-+    .line_period_event (line_period_event),
-     .sat_threshold     (sat_threshold),
-     .pileup            (pileup),
-     .commit_ack        (commit_ack),
 --- a/rtl/hf_config.sv
 +++ b/rtl/hf_config.sv
-@@ -21,6 +21,7 @@
-   input  logic         dropped,
+@@ -57,13 +57,11 @@
  
-   output logic [11:0]  line_period,
-+  output logic [11:0]  line_period_event,  // line_period, taking the reset synchronously
-   output logic [11:0]  sat_threshold,
-   output logic [287:0] pileup,
- 
-@@ -71,6 +72,18 @@
+   always_ff @(posedge copy_clk or negedge arst_n) begin
+     if (!arst_n) begin
+-      line_period <= LinePeriodReset;
+       threshold_copy <= ThresholdReset;
+       halo_shift_copy <= 4'd0;
+       pileup <= 288'd0;
+       kernel_copy <= 384'd0;
+     end else begin
+-      line_period <= table_line_period;
+       threshold_copy <= table_threshold;
+       halo_shift_copy <= table_halo_shift;
+       pileup <= table_pileup;
+@@ -71,6 +69,20 @@
      end
    end
  
-+  // The line period that the start of frame and the status events are decided from (hf_input,
-+  // EDGE-ONLY COPIES): line_period again, changing only at clock edges.
++  // The copy of LINE_PERIOD takes the reset synchronously, so that it changes only at clock edges:
++  // the start of frame and the status events are decided from it (hf_input, EDGE-ONLY COPIES). Its
++  // only reader, the raster timer, is cleared at once and held until the release, so the copy
++  // returns to its reset value at the first edge after the fall.
 +  /* verilator lint_off SYNCASYNCNET */
 +  always_ff @(posedge clk) begin
 +    if (!arst_n) begin
-+      line_period_event <= LinePeriodReset;
++      line_period <= LinePeriodReset;
 +    end else if (copy) begin
-+      line_period_event <= table_line_period;
++      line_period <= table_line_period;
 +    end
 +  end
 +  /* verilator lint_on SYNCASYNCNET */
@@ -55,15 +37,7 @@
    assign sat_threshold = (!running && commit_pending && !commit_ack) ? table_threshold : threshold_copy;
 --- a/rtl/hf_input.sv
 +++ b/rtl/hf_input.sv
-@@ -11,6 +11,7 @@
-   input  logic        hist_in_eof,
- 
-   input  logic [11:0] line_period,
-+  input  logic [11:0] line_period_event, // the line period that the events are decided from
- 
-   output logic [95:0] beat_data,
-   output logic        hist_valid,
-@@ -22,8 +23,8 @@
+@@ -22,8 +22,8 @@
    output logic [2:0]  line_slot,      // line slot modulo 6
    output logic [2:0]  line_count,     // line slots since the start of frame, held at 4
  
@@ -74,7 +48,7 @@
    output logic        raster_error,
    output logic        dropped,
  
-@@ -74,12 +75,13 @@
+@@ -74,12 +74,13 @@
    logic output_row_complete;   // row L - 2, the row that leaves in this line slot
    logic line_start;
    logic frame_start;
@@ -89,7 +63,7 @@
  
    // An idle timer rests at line cycle 0, so a start of frame is checked as beat 0 of line 0.
    assign line_start = line_cycle == 12'd0;
-@@ -93,26 +95,12 @@
+@@ -93,26 +94,12 @@
                     && (!beat_eof || line_last_beat);
  
    assign hist_valid = expecting && beat_valid && markers_ok;
@@ -119,7 +93,7 @@
  
    // RASTER TIMER
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -126,7 +114,7 @@
+@@ -126,7 +113,7 @@
        row_complete <= 1'b0;
        last_row_complete <= 1'b0;
        output_row_complete <= 1'b0;
@@ -128,7 +102,7 @@
        running <= 1'b0;
        line_cycle <= 12'd0;
        line_slot <= 3'd0;
-@@ -162,6 +150,117 @@
+@@ -162,6 +149,117 @@
      end
    end
  
@@ -136,8 +110,8 @@
 +  // The input register's markers and the raster timer's state that the schedule checks read, again
 +  // in registers that take the reset synchronously: they change only at clock edges, and equal the
 +  // registers above whenever rst_n is high. The start of frame and the status events are decided
-+  // from them and from line_period_event, the core's line period taken the same way, and gated by
-+  // rst_n, their only input that changes between edges. At the edge after a reset's fall every
++  // from them and from line_period, the core's copy of LINE_PERIOD, which takes the reset in the same
++  // way (hf_config), and gated by rst_n, their only input that changes between edges. At the edge after a reset's fall every
 +  // register that reads them therefore takes either the next state from before the fall or the one
 +  // that the reset gives, whatever the order in which the fall reaches the registers above.
 +  logic        beat_valid_e;
@@ -169,7 +143,7 @@
 +  assign hist_valid_e = expecting_e && beat_valid_e && markers_ok_e;
 +  assign raster_error_e = expecting_e ? !(beat_valid_e && markers_ok_e) : (running_e && beat_valid_e);
 +  assign frame_end_e = raster_error_e || (hist_valid_e && beat_eof_e);
-+  assign frame_stop_e = (line_cycle_e == line_period_event - 12'd1) && (line_count_e != 3'd0)
++  assign frame_stop_e = (line_cycle_e == line_period - 12'd1) && (line_count_e != 3'd0)
 +                     && !last_row_complete_e;
 +  assign running_next = !frame_stop_e && (running_e || frame_start_e);
 +
@@ -202,7 +176,7 @@
 +        last_row_complete_e <= 1'b0;
 +      end else if (running_e || frame_start_e) begin
 +        running_e <= 1'b1;
-+        if (line_cycle_e == line_period_event - 12'd1) begin
++        if (line_cycle_e == line_period - 12'd1) begin
 +          line_cycle_e <= 12'd0;
 +          if (line_count_e != 3'd4) begin
 +            line_count_e <= line_count_e + 3'd1;
@@ -239,9 +213,9 @@
 +  // The copies equal the registers that they repeat while the reset is high.
 +  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 +    {beat_valid_e, beat_sof_e, beat_sol_e, beat_eol_e, beat_eof_e, running_e, line_cycle_e, line_count_e,
-+     input_ended_e, row_complete_e, last_row_complete_e, line_period_event}
++     input_ended_e, row_complete_e, last_row_complete_e}
 +    == {beat_valid, beat_sof, beat_sol, beat_eol, beat_eof, running, line_cycle, line_count,
-+        input_ended, row_complete, last_row_complete, line_period});
++        input_ended, row_complete, last_row_complete});
 +
    // SLICE WRITE STREAM
    assign hist_beat = line_cycle[2:0];
