@@ -4,6 +4,8 @@ set -u
 build=${1:?usage: prove_survivors.sh BUILD_DIR [PROOF...]}
 shift
 mkdir -p "$build"
+# A marker left by a run that was stopped is not this run's failure.
+rm -f "$build/failed"
 build=$(cd "$build" && pwd)
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/survivors
