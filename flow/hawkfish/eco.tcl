@@ -31,6 +31,37 @@ if {[info exists eco_hold_again]} {
 }
 repair_design -slew_margin 10 -cap_margin 10 {*}$repair_options
 repair_timing -hold -hold_margin 0.03 {*}$hold_options
+
+# PORT BUFFERS
+# Every input port but the clocks drives buffers alone, as buffer_ports leaves it at placement.
+# Setup repair there can rebuffer a port's net so that the port also drives logic directly; such a
+# port gets a buffer of the port cell again, after the port, driving all that the port drove.
+proc buffer_bare_inputs {cell} {
+    set added {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]} {
+            continue
+        }
+        set bare 0
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer
+        lappend added [$bterm getName]
+    }
+    puts "eco: [llength $added] input ports given a buffer again: $added"
+}
+buffer_bare_inputs $port_buffer_cell
 place_changed_cells $start
 global_route -end_incremental
 
