@@ -39,7 +39,9 @@ module commit_copy_proof #(
   end
 
   always_comb begin
-    assert (dut.u_config.line_period >= 12'd2080);
+    if (reset_cycles == 3'd4) begin
+      assert (dut.u_config.line_period >= 12'd2080);  // the copy holds its power-up value until reset
+    end
     if (commit_ack && dut.core_rst_n && !ack_met_reset) begin
       assert (dut.u_input.running && dut.u_input.line_count == 3'd0 && dut.u_input.line_cycle <= 12'd3);
     end

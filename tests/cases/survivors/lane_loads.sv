@@ -84,7 +84,9 @@ module lane_loads_proof #(
   assign beat_line  = dut.g_slice[1].u_slice.ctl_beat_delay;
 
   always_comb begin
-    assert (dut.u_config.line_period >= 12'd2080);
+    if (reset_cycles == 3'd4) begin
+      assert (dut.u_config.line_period >= 12'd2080);  // the copy holds its power-up value until reset
+    end
     if (ctl_valid) begin
       assert (dut.u_input.running && dut.u_input.output_row_complete);
       assert (dut.u_input.line_cycle >= 12'd6 && dut.u_input.line_cycle <= 12'd2053);
