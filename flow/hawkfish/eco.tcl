@@ -62,7 +62,67 @@ proc buffer_bare_inputs {cell} {
     puts "eco: [llength $added] input ports given a buffer again: $added"
 }
 buffer_bare_inputs $port_buffer_cell
-place_changed_cells $start
+
+# SPARE REACH
+# Every logic cell stands within 100 um of a spare of each kind (design plan, Spare cells; make
+# spare-report). A logic cell that placement left farther from every cluster is moved toward the
+# nearest cluster's NAND2, to 80 um from it, and legalized with the stage's other changes; a
+# cluster's cells lie within a few microns of one another. Buffers, delay cells, ties and the clock
+# trees' cells are not logic here, as in the spare report.
+proc pull_into_spare_reach {reach target} {
+    set block [ord::get_db_block]
+    set clusters {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_*_nand2 [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend clusters [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    set limit [ord::microns_to_dbu $reach]
+    set moved {}
+    set pulled {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match spare_* $name] || ![string match sg13g2_* $master]} continue
+        if {[regexp {^sg13g2_(fill|decap|tie|antenna|buf|dlygate)} $master]} continue
+        set leaf [lindex [split $name .] end]
+        if {[string match clkbuf_* $leaf] || [string match clkload* $leaf] || [regexp {^clk\w*_delay_\d+$} $name]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set best {}
+        set nearest inf
+        foreach cluster $clusters {
+            lassign $cluster cx cy
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $cluster
+            }
+        }
+        if {$nearest <= $limit} continue
+        lassign $best cx cy
+        set scale [expr {[ord::microns_to_dbu $target] / $nearest}]
+        set nx [expr {round($cx + ($x - $cx) * $scale - ([$box xMax] - [$box xMin]) / 2.0)}]
+        set ny [expr {round($cy + ($y - $cy) * $scale - ([$box yMax] - [$box yMin]) / 2.0)}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $nx $ny
+        lappend pulled $inst
+        lappend moved "$name [format %.1f [ord::dbu_to_microns [expr {round($nearest)}]]]"
+    }
+    puts "eco: [llength $moved] logic cells moved into the spares' reach (name, um before): $moved"
+    return $pulled
+}
+set pulled [pull_into_spare_reach 100 80]
+
+# Legalizes the new, resized and moved cells around the locked rest.
+set locked [lock_unchanged_cells $start]
+foreach inst $pulled {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+unlock_cells $locked
 global_route -end_incremental
 
 # ROUTE, ANTENNAS AND FILL
