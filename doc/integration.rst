@@ -61,31 +61,31 @@ Clocks
   The block times the two clocks together, with no exception between them.
 * The clock ports may be skewed within the hold slack of the crossings, which ``make flat-timing``
   prints for the top that is handed off (both levels flat, extracted wires, layouts of commit
-  4830338). Skew at the pins moves every register of a clock by the same time, and setup across
+  3769200). Skew at the pins moves every register of a clock by the same time, and setup across
   the crossings has over 1.5 ns to spare at both corners in both grades.
 
   ============  ======  ==============================  ==============================  =====================================
   grade         corner  hold, clk_axi to clk_core       hold, clk_core to clk_axi       ``clk_axi`` against ``clk_core``
                         registers (ns)                  registers (ns)                  at the pins
   ============  ======  ==============================  ==============================  =====================================
-  base          slow    0.249                           0.394                           up to 0.39 ns later or 0.24 ns earlier
-  base          fast    0.114                           0.080                           up to 0.08 ns later or 0.11 ns earlier
-  125 MHz       slow    0.443                           0.394                           up to 0.39 ns later or 0.44 ns earlier
-  125 MHz       fast    0.149                           0.143                           up to 0.14 ns later or 0.14 ns earlier
+  base          slow    0.605                           0.301                           up to 0.30 ns later or 0.60 ns earlier
+  base          fast    0.217                           0.086                           up to 0.08 ns later or 0.21 ns earlier
+  125 MHz       slow    0.410                           0.515                           up to 0.51 ns later or 0.41 ns earlier
+  125 MHz       fast    0.148                           0.166                           up to 0.16 ns later or 0.14 ns earlier
   ============  ======  ==============================  ==============================  =====================================
 
   Hold is required at both corners, so the window is the fast corner's: in the base grade
-  ``clk_axi`` may arrive up to 0.08 ns later or 0.11 ns earlier than ``clk_core``, in the 125 MHz
-  grade up to 0.14 ns later or 0.14 ns earlier.
+  ``clk_axi`` may arrive up to 0.08 ns later or 0.21 ns earlier than ``clk_core``, in the 125 MHz
+  grade up to 0.16 ns later or 0.14 ns earlier.
 * Port budgets count from the mean clock arrival at the block's registers. By the sign-off of the
-  tops handed off (layouts of commit 4830338), the trees' mean insertion delays to the registers
+  tops handed off (layouts of commit 3769200), the trees' mean insertion delays to the registers
   are, at the slow and the fast corner:
 
   ============  ====================  ====================
   grade         ``clk_core``          ``clk_axi``
   ============  ====================  ====================
-  base          2.393 / 0.999 ns      2.462 / 1.033 ns
-  125 MHz       2.110 / 0.924 ns      2.274 / 0.953 ns
+  base          2.338 / 1.012 ns      2.697 / 1.134 ns
+  125 MHz       2.461 / 1.054 ns      2.654 / 1.119 ns
   ============  ====================  ====================
 
 * In shift mode both clocks run at 25 MHz in both grades.
@@ -116,8 +116,8 @@ the routed netlists and were shifted through in simulation (``make scan-check``)
 chain    contents                     flip-flops, base / 125    clock      ports on the south edge
 =======  ===========================  ========================  =========  ==========================
 0 to 7   two in each slice            1,429 each                clk_core   in west, out east
-8, 9     top, core domain, west       573, 573 / 576, 576       clk_core   in and out west
-10       top, channels and east       109 / 103                 clk_core   in and out east
+8, 9     top, core domain, west       588, 589 / 588, 589       clk_core   in and out west
+10       top, channels and east       102 / 102                 clk_core   in and out east
 11       top, AXI domain              814 / 814                 clk_axi    in and out west
 =======  ===========================  ========================  =========  ==========================
 
@@ -131,12 +131,12 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are the horizon
 straps, 5 um wide in pairs, which run over the whole die at a sixth of the slice pitch, and the
 chip grid must connect to them. The static IR drop limit is 3% per rail in all: 2.0% inside each
 slice and 1.0% in the top's grid. With ideal supplies at each level's pins the sign-off measured
-0.046% inside a slice and 0.042% in the top's grid (worst rail, base grade, release 1.7), 0.09% in
-all, and 0.038% and 0.090% in the 125 MHz grade, 0.13% in all, so the chip's grid above TopMetal2
-may take up to 2.87% of the 3% per rail.
+0.046% inside a slice and 0.061% in the top's grid (worst rail, base grade, release 1.8), 0.11% in
+all, and 0.038% and 0.056% in the 125 MHz grade, 0.09% in all, so the chip's grid above TopMetal2
+may take up to 2.89% of the 3% per rail.
 
 The block draws 48.9 mW on the bench's workload at the typical corner (each slice 10.42 mW), by
-the sign-off's power check of release 1.7 (53.6 mW in the 125 MHz grade). At the specified
+the sign-off's power check of release 1.8 (53.4 mW in the 125 MHz grade). At the specified
 operating point (192 of 200 line periods active, 2,048 of 2,400 cycles busy) the power records of
 release 1.2 estimated 63.1 mW, with the free clock's share held constant and the rest scaled by
 the busy fraction. Most of the rise from
@@ -157,20 +157,20 @@ estimated and kept positive at every corner (design plan, Timing with fill).
 
 For the chip's density windows that straddle the outline, the density of each layer (drawn shapes
 and fill) in a band 400 um wide inside each edge of the base top is (``scripts/edge_density.py``
-on ``build/hawkfish/filled.gds``, layouts of commit 4830338):
+on ``build/hawkfish/filled.gds``, layouts of commit 3769200):
 
 ==========  =======  =======  =======  =======
 layer       south    north    west     east
 ==========  =======  =======  =======  =======
-Activ       38.56%   39.16%   36.04%   35.13%
-GatPoly     20.98%   19.83%   24.11%   24.33%
-Metal1      37.83%   38.65%   38.30%   37.16%
-Metal2      39.22%   40.87%   43.54%   43.71%
-Metal3      37.79%   40.06%   43.27%   42.47%
-Metal4      37.66%   40.32%   37.28%   40.26%
-Metal5      38.77%   41.22%   38.77%   41.40%
-TopMetal1   26.29%   26.05%   26.58%   26.06%
-TopMetal2   45.22%   45.79%   42.08%   43.80%
+Activ       38.55%   39.16%   36.15%   35.11%
+GatPoly     21.01%   19.84%   23.97%   24.38%
+Metal1      37.84%   38.66%   38.40%   37.19%
+Metal2      39.14%   41.02%   43.08%   43.64%
+Metal3      37.91%   40.02%   42.79%   42.93%
+Metal4      37.33%   39.33%   34.56%   39.25%
+Metal5      38.64%   41.16%   38.45%   42.28%
+TopMetal1   26.39%   26.10%   26.38%   26.64%
+TopMetal2   45.11%   45.82%   42.15%   43.92%
 ==========  =======  =======  =======  =======
 
 Spare cells and late changes

@@ -80,4 +80,10 @@ whole tops, base          hawkfish   sign-off PASS   +1.509      0          +0.0
 whole tops, 125 MHz       hawkfish   sign-off PASS   +0.813      0          +0.034      0         0      225,940       whole_at_reset.rst
 flat 1.7, base            both       GDS             +0.666      0          +0.044      -         -      -             whole_at_reset.rst
 flat 1.7, 125 MHz         both       GDS             +0.399      0          +0.034      -         -      -             whole_at_reset.rst
+events 1, base            hawkfish   sign-off FAIL   -           -          -           0         0      -             events_at_reset.rst
+events 2, base            hawkfish   sign-off FAIL   -           -          -           0         0      -             events_at_reset.rst
+events 3, base            hawkfish   sign-off PASS   +1.634      0          +0.037      0         0      227,896       events_at_reset.rst
+events 3, 125 MHz         hawkfish   sign-off PASS   +1.120      0          +0.025      0         0      228,349       events_at_reset.rst
+flat 1.8, base            both       GDS             +0.666      0          +0.041      -         -      -             events_at_reset.rst
+flat 1.8, 125 MHz         both       GDS             +0.399      0          +0.028      -         -      -             events_at_reset.rst
 ========================  =========  ==============  ==========  =========  ==========  ========  =====  ============  ====================================

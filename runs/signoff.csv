@@ -29,38 +29,38 @@ bin_slice_125mhz,timed_endpoints,12802
 bin_slice_125mhz,wire_length_um,1.85125e+06
 hawkfish,bench_cycles_per_pixel,8
 hawkfish,bench_latency_cycles,34
-hawkfish,cell_area_um2,228426
+hawkfish,cell_area_um2,227896
 hawkfish,core_area_um2,6.37518e+06
 hawkfish,die_area_um2,6.48e+06
 hawkfish,die_aspect_ratio,2
 hawkfish,excepted_endpoints,20
 hawkfish,exceptions,8
-hawkfish,hold_slack_ns,0.031806
+hawkfish,hold_slack_ns,0.036901
 hawkfish,latency_spread_cycles,0
 hawkfish,max_delays_ns,8.68
 hawkfish,period_ns,8.68
-hawkfish,power_mw,48.8512
-hawkfish,setup_slack_ns,1.50853
-hawkfish,synth_cells,4885
-hawkfish,timed_endpoints,11240
-hawkfish,wire_length_um,862997
+hawkfish,power_mw,48.9396
+hawkfish,setup_slack_ns,1.63377
+hawkfish,synth_cells,5051
+hawkfish,timed_endpoints,11324
+hawkfish,wire_length_um,865177
 hawkfish_125mhz,bench_cycles_per_pixel,8
 hawkfish_125mhz,bench_latency_cycles,34
-hawkfish_125mhz,cell_area_um2,225940
+hawkfish_125mhz,cell_area_um2,228349
 hawkfish_125mhz,core_area_um2,6.37518e+06
 hawkfish_125mhz,die_area_um2,6.48e+06
 hawkfish_125mhz,die_aspect_ratio,2
 hawkfish_125mhz,excepted_endpoints,20
 hawkfish_125mhz,exceptions,8
-hawkfish_125mhz,hold_slack_ns,0.033704
+hawkfish_125mhz,hold_slack_ns,0.025189
 hawkfish_125mhz,latency_spread_cycles,0
 hawkfish_125mhz,max_delays_ns,8
 hawkfish_125mhz,period_ns,8
-hawkfish_125mhz,power_mw,53.5581
-hawkfish_125mhz,setup_slack_ns,0.812805
-hawkfish_125mhz,synth_cells,4963
-hawkfish_125mhz,timed_endpoints,11240
-hawkfish_125mhz,wire_length_um,871854
+hawkfish_125mhz,power_mw,53.3738
+hawkfish_125mhz,setup_slack_ns,1.11981
+hawkfish_125mhz,synth_cells,5163
+hawkfish_125mhz,timed_endpoints,11324
+hawkfish_125mhz,wire_length_um,852746
 hawkfish_eco1,bench_cycles_per_pixel,8
 hawkfish_eco1,bench_latency_cycles,34
 hawkfish_eco1,cell_area_um2,228685

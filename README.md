@@ -14,16 +14,29 @@ SRAMs), the register file, the configuration copies and the output merge.
 
 ![hawkfish layout](runs/hawkfish_layout.png)
 
-**Status: release 1.7 signed off at both tops.** Release 1.7 mends what the clocked resets left: a
-register file write, and a start of frame with its copy, status and commit acknowledge, are now
-decided from registers that change only at clock edges, so that a reset's fall reaches each of
-them whole at one edge or not at all (interface specification, Resets and Commit;
-`eco/rtl_whole.patch`). Both tops are laid out again from the patched sources. On the layouts of
-commit 4830338 both tops ended in SIGNOFF PASS with `--record` (hawkfish 31 checks, setup
-+1.509 ns, hold +0.032 ns, 48.85 mW; hawkfish_125mhz 31 checks, +0.813 ns, +0.034 ns, 53.56 mW),
-on the strips' sign-offs of release 1.6, whose DEFs and filled GDS are unchanged, and every
-project check of both grades passed (runs/whole_at_reset.rst; the survivor proofs as listed in Open). No clean
-`make signoff SIGNOFF_FLAGS=--release` of release 1.7 has been run.
+**Status: release 1.8 signed off at both tops.** Release 1.8 mends the start of frame and the
+core's status events at a core reset's fall: `sof_accepted`'s input, DROPPED, RASTER_ERR and BUSY's
+clear are now decided from edge-only copies of the input register's markers and the raster timer's
+state, and from the core's copy of `LINE_PERIOD`, now on the synchronous reset, gated by the reset,
+so that a fall that reaches the raster timer before the input register or the gate neither takes a
+start-of-frame beat inside a frame or its flush as a start nor sets a status bit before the status
+bits' reset edge (interface specification, Resets, Commit and Where requests meet;
+`eco/rtl_events.patch`). Both tops are laid out again from the patched sources. On the layouts of
+commit 3769200 both tops ended in SIGNOFF PASS with `--record` (hawkfish 31 checks, setup
++1.634 ns, hold +0.037 ns, 48.94 mW; hawkfish_125mhz 31 checks, +1.120 ns, +0.025 ns, 53.37 mW), on the
+strips' sign-offs of release 1.6, whose DEFs and filled GDS are unchanged, and every project check
+of both grades passed but one survivor proof, `shift_every_word`, which ran out of time undecided
+(60 minutes) on the new RTL; the other 53 proofs and fault cases ended as expected
+(runs/events_at_reset.rst).
+No clean `make signoff SIGNOFF_FLAGS=--release` of release 1.8 has been run.
+
+Release 1.7 mended what the clocked resets left: a register file write, and a start of frame with
+its copy, status and commit acknowledge, are decided from registers that change only at clock
+edges, so that a reset's fall reaches each of them whole at one edge or not at all
+(`eco/rtl_whole.patch`). On the layouts of commit 4830338 both tops ended in SIGNOFF PASS with
+`--record` (hawkfish 31 checks, setup +1.509 ns, hold +0.032 ns, 48.85 mW; hawkfish_125mhz 31
+checks, +0.813 ns, +0.034 ns, 53.56 mW), and every project check of both grades passed
+(runs/whole_at_reset.rst).
 
 Release 1.6 mended the reset of one domain that falls close to a clock edge: the registers that
 the other domain reads take a clocked copy of the reset, so that all of them change at one edge
@@ -65,17 +78,17 @@ build (runs/late_changes.rst), and bench runs and proofs against the mutants tha
 
 ## Releases
 
-| | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 1.5 | release 1.6 | release 1.7 |
-|---|---|---|---|---|---|---|---|---|
-| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) | c4a3473 (release 1.3's layouts, filled) | 5d4d35e (base grade: release 1.4's layouts; 125 MHz grade: layouts of 81278ad) | 90a17c8 (layouts of 90a17c8) | 4830338 (layouts of 4830338) |
-| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset | metal and Activ fill at both levels, density judged in the sign-off | a 125 MHz speed grade as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`) from the patched RTL; the base grade bit for bit | clocked resets for the registers that the other domain reads (`eco/rtl_reset.patch`); both tops laid out again from the patched sources; ECO 1's metal change no longer built | writes and copies whole at a reset's fall (`eco/rtl_whole.patch`); both tops laid out again |
-| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) | +0.647 / +0.062 (same DEF); +0.174 / +0.088 with the fill estimate | base: as 1.4 (same DEF); 125 MHz at 8.0 ns: +0.425 / +0.045, and +0.123 / +0.067 with the fill estimate | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) |
-| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) | +1.785 / +0.028 (ECO'd top, same DEF); +1.743 / +0.032 with the fill estimate | base: as 1.4 (ECO'd top, same DEF); 125 MHz at 8.0 ns: +0.511 / +0.005, and +0.495 / +0.032 with the fill estimate | base: +1.708 / +0.032, and +1.589 / +0.037 with the fill estimate; 125 MHz at 8.0 ns: +1.276 / +0.027, and +1.249 / +0.030 with the fill estimate | base: +1.509 / +0.032, and +1.105 / +0.044 with the fill estimate; 125 MHz at 8.0 ns: +0.813 / +0.034, and +0.750 / +0.036 with the fill estimate |
-| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast); with the fill estimate +0.174 / +0.022 (slow), +0.032 (fast) | base: as 1.4; 125 MHz: +0.399 / +0.104 (slow), +0.033 (fast); with the fill estimate +0.123 / +0.143 (slow), +0.036 (fast) | base: +0.666 / +0.126 (slow), +0.036 (fast); with the fill estimate +0.174 / +0.125 (slow), +0.037 (fast); 125 MHz: +0.399 / +0.130 (slow), +0.009 (fast); with the fill estimate +0.123 / +0.130 (slow), +0.013 (fast) | base: +0.666 / +0.056 (slow), +0.044 (fast); with the fill estimate +0.174 / +0.061 (slow), +0.044 (fast); 125 MHz: +0.399 / +0.075 (slow), +0.034 (fast); with the fill estimate +0.123 / +0.080 (slow), +0.036 (fast) |
-| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 | 10.42 / 48.66 | base: 10.42 / 48.66; 125 MHz: 11.38 / 53.36 | base: 10.42 / 48.59; 125 MHz: 11.38 / 53.92 | base: 10.42 / 48.85; 125 MHz: 11.38 / 53.56 |
-| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use | the same | base: as 1.4; 125 MHz: 104,502 / 84, and 2,133 spares | base: 104,204 / 112; 125 MHz: 104,618 / 72; 2,133 spares in each, none in use | base: 104,181 / 112; 125 MHz: 104,348 / 73; 2,133 spares in each, none in use |
-| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) | the same | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades |
-| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst | runs/fill.rst, runs/release_1_4.rst | runs/speed_grade.rst, runs/release_1_5.rst | runs/clocked_resets.rst | runs/whole_at_reset.rst |
+| | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 1.5 | release 1.6 | release 1.7 | release 1.8 |
+|---|---|---|---|---|---|---|---|---|---|
+| commit | dee11f1 | c0d220f (layout of a696474) | 654a153 (sign-off record on 4e81acd, same layout) | b01243a (release 1.2's layouts and the ECO'd top) | c4a3473 (release 1.3's layouts, filled) | 5d4d35e (base grade: release 1.4's layouts; 125 MHz grade: layouts of 81278ad) | 90a17c8 (layouts of 90a17c8) | 4830338 (layouts of 4830338) | 3769200 (layouts of 3769200) |
+| what it did | layout on the fixed 3.60 x 1.80 mm outline | clock gates, early input registers, shared ties | spare cells, ECO stage, bench and proofs against surviving mutants | functional ECO 1 in metal: commit handshake under a core reset | metal and Activ fill at both levels, density judged in the sign-off | a 125 MHz speed grade as a second implementation (`bin_slice_125mhz`, `hawkfish_125mhz`) from the patched RTL; the base grade bit for bit | clocked resets for the registers that the other domain reads (`eco/rtl_reset.patch`); both tops laid out again from the patched sources; ECO 1's metal change no longer built | writes and copies whole at a reset's fall (`eco/rtl_whole.patch`); both tops laid out again | start of frame and status events from edge-only registers at a core reset's fall (`eco/rtl_events.patch`); both tops laid out again |
+| bin_slice setup / hold (ns) | +0.758 / +0.036 | +0.400 / +0.074 | +0.647 / +0.062 | +0.647 / +0.062 (not changed) | +0.647 / +0.062 (same DEF); +0.174 / +0.088 with the fill estimate | base: as 1.4 (same DEF); 125 MHz at 8.0 ns: +0.425 / +0.045, and +0.123 / +0.067 with the fill estimate | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) | base: as 1.4 (same DEF); 125 MHz: as 1.5 (same DEF) |
+| hawkfish setup / hold (ns) | +1.155 / +0.038 | +1.912 / +0.038 | +1.785 / +0.028 | +1.785 / +0.028 (ECO'd top) | +1.785 / +0.028 (ECO'd top, same DEF); +1.743 / +0.032 with the fill estimate | base: as 1.4 (ECO'd top, same DEF); 125 MHz at 8.0 ns: +0.511 / +0.005, and +0.495 / +0.032 with the fill estimate | base: +1.708 / +0.032, and +1.589 / +0.037 with the fill estimate; 125 MHz at 8.0 ns: +1.276 / +0.027, and +1.249 / +0.030 with the fill estimate | base: +1.509 / +0.032, and +1.105 / +0.044 with the fill estimate; 125 MHz at 8.0 ns: +0.813 / +0.034, and +0.750 / +0.036 with the fill estimate | base: +1.634 / +0.037, and +1.434 / +0.043 with the fill estimate; 125 MHz at 8.0 ns: +1.120 / +0.025, and +0.987 / +0.025 with the fill estimate |
+| flat setup / hold (ns) | +0.712 / +0.043 (fast) | +0.405 / +0.035 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast) | +0.666 / +0.014 (slow), +0.030 (fast); with the fill estimate +0.174 / +0.022 (slow), +0.032 (fast) | base: as 1.4; 125 MHz: +0.399 / +0.104 (slow), +0.033 (fast); with the fill estimate +0.123 / +0.143 (slow), +0.036 (fast) | base: +0.666 / +0.126 (slow), +0.036 (fast); with the fill estimate +0.174 / +0.125 (slow), +0.037 (fast); 125 MHz: +0.399 / +0.130 (slow), +0.009 (fast); with the fill estimate +0.123 / +0.130 (slow), +0.013 (fast) | base: +0.666 / +0.056 (slow), +0.044 (fast); with the fill estimate +0.174 / +0.061 (slow), +0.044 (fast); 125 MHz: +0.399 / +0.075 (slow), +0.034 (fast); with the fill estimate +0.123 / +0.080 (slow), +0.036 (fast) | base: +0.666 / +0.190 (slow), +0.041 (fast); with the fill estimate +0.174 / +0.191 (slow), +0.043 (fast); 125 MHz: +0.399 / +0.087 (slow), +0.028 (fast); with the fill estimate +0.123 / +0.093 (slow), +0.034 (fast) |
+| power at the workload, strip / whole (mW) | 15.68 / 69.20 | 9.59 / 44.54 | 10.42 / 48.66 | 10.42 / 48.66 | 10.42 / 48.66 | base: 10.42 / 48.66; 125 MHz: 11.38 / 53.36 | base: 10.42 / 48.59; 125 MHz: 11.38 / 53.92 | base: 10.42 / 48.85; 125 MHz: 11.38 / 53.56 | base: 10.42 / 48.94; 125 MHz: 11.38 / 53.37 |
+| placed cells / delay cells, whole design | 104,560 / 552 | 103,151 / 128 | 104,278 / 143, and 2,133 spares | the same; one spare NAND2 in use | the same | base: as 1.4; 125 MHz: 104,502 / 84, and 2,133 spares | base: 104,204 / 112; 125 MHz: 104,618 / 72; 2,133 spares in each, none in use | base: 104,181 / 112; 125 MHz: 104,348 / 73; 2,133 spares in each, none in use | base: 104,399 / 114; 125 MHz: 104,693 / 146; 2,133 spares in each, none in use |
+| surviving mutants in the sign-off's draw, strip / top | not recorded | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 | 4 + 4 / 0 + 0 (patched RTL and bench) | the same | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades | 4 + 4 / 0 + 0 in both grades |
+| records | runs/closure_outline.rst, runs/release.rst | runs/power_recovery.rst | runs/late_changes.rst, runs/mutant_survivors.rst, runs/release_1_2.rst | runs/eco1.rst, runs/release_1_3.rst | runs/fill.rst, runs/release_1_4.rst | runs/speed_grade.rst, runs/release_1_5.rst | runs/clocked_resets.rst | runs/whole_at_reset.rst | runs/events_at_reset.rst |
 
 Setup is the slow corner's and hold the worse of both corners, each from the level's sign-off;
 flat timing is `make flat-timing` (the 125 MHz grade's in `make grade-125mhz-checks`). The figures with the fill estimate come from `make fill-timing`
@@ -86,31 +99,31 @@ in control logic.
 
 Release 1.1's figures are those of the layout of commit a696474. Release 1.2's come from the
 sign-off runs that recorded runs/signoff.csv (commit 4e81acd, layout sources of commit a650456).
-Release 1.7's figures come from the sign-off of each top on the layouts of commit 4830338, with
-`--record` (runs/whole_at_reset.rst), and the project's checks on the same build; the strips are
+Release 1.8's figures come from the sign-off of each top on the layouts of commit 3769200, with
+`--record` (runs/events_at_reset.rst), and the project's checks on the same build; the strips are
 the DEFs of releases 1.4 (base) and 1.5 (125 MHz), signed off in release 1.6 with the same figures.
 Timing is at the slow corner (1.08 V, 125 C, max RC) with 5% OCV unless the fast corner (min RC)
 is named. Power is the sign-off's, at the typical corner on the bench's workload.
 
-| target | release 1.1 | release 1.2 | release 1.7 (current): base grade / 125 MHz grade | where |
+| target | release 1.1 | release 1.2 | release 1.8 (current): base grade / 125 MHz grade | where |
 |---|---|---|---|---|
-| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | bin_slice +0.647 ns (release 1.4's DEF), hawkfish +1.509 ns / at 8.0 ns: bin_slice_125mhz +0.425 ns (release 1.5's DEF), hawkfish_125mhz +0.813 ns | sign-off of each level |
-| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | base: strip +0.062 ns, top +0.032 ns / 125 MHz: strip +0.045 ns, top +0.034 ns, all at the fast corner | sign-off of each level |
-| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | base: setup +0.666 ns, hold +0.056 ns (slow) and +0.044 ns (fast) / 125 MHz: setup +0.399 ns, hold +0.075 ns (slow) and +0.034 ns (fast) | `make flat-timing` |
-| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | base: met, port skew 0.200 ns / 125 MHz: the same delays in ns, met, port skew 0.160 ns | sign-off of hawkfish |
+| core period 8.68 ns, setup uncertainty 0.26 ns, at both levels | bin_slice setup slack +0.400 ns; hawkfish +1.912 ns (strips by their views) | bin_slice +0.647 ns; hawkfish +1.785 ns | bin_slice +0.647 ns (release 1.4's DEF), hawkfish +1.634 ns / at 8.0 ns: bin_slice_125mhz +0.425 ns (release 1.5's DEF), hawkfish_125mhz +1.120 ns | sign-off of each level |
+| hold, uncertainty 0.05 ns, slow and fast corners | bin_slice +0.074 ns; hawkfish +0.038 ns, both at the fast corner | bin_slice +0.062 ns; hawkfish +0.028 ns, both fast | base: strip +0.062 ns, top +0.037 ns / 125 MHz: strip +0.045 ns, top +0.025 ns, all at the fast corner | sign-off of each level |
+| flat timing across both levels, all four placements, extracted parasitics | setup +0.405 ns, hold +0.035 ns (fast), no negative slack | setup +0.666 ns, hold +0.014 ns at the slow corner and +0.030 ns at the fast one | base: setup +0.666 ns, hold +0.190 ns (slow) and +0.041 ns (fast) / 125 MHz: setup +0.399 ns, hold +0.087 ns (slow) and +0.028 ns (fast) | `make flat-timing` |
+| west input delay 3.5 ns, east output delay 4.3 ns, AXI4-Lite 9.5 ns | budgets in the SDC, held to the limits by sign-off's sdc check; met in the top's sign-off, port skew 0.152 ns | met, port skew 0.185 ns | base: met, port skew 0.211 ns / 125 MHz: the same delays in ns, met, port skew 0.170 ns | sign-off of hawkfish |
 | port budgets per partition | bin_slice inputs 4.8 ns, outputs 4.6 ns, reset 3.5 ns; met in the strip's sign-off (port skew 0.203 ns) and flat | met, port skew 0.181 ns, and flat | base: as release 1.2 / 125 MHz: inputs 4.8 ns, outputs 3.0 ns, reset 4.1 ns, scan 6.1 / 5.5 ns (design plan, Speed grades); met in the strip's sign-off (port skew 0.225 ns) and flat | signoff/bin_slice.toml, `make flat-timing` |
 | latency two line periods plus at most 37 cycles, constant, equal across slices | 34 cycles in every slice, in RTL and in the routed netlist | the same | 34 cycles in every slice, RTL and routed netlist, both grades | bench, `make latency-netlist` |
 | throughput one pixel per 8 cycles | 8.000 cycles per pixel | the same | 8.000 cycles per pixel, both grades | bench workload |
-| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | base: strip 0.046%, top 0.042% / 125 MHz: strip 0.038%, top 0.090% | sign-off of each level |
+| static IR drop 3% per rail: 2.0% in a slice, 1.0% at the top | bin_slice 0.052% (ideal supply at its pins); hawkfish 0.047% (ideal supply at its TopMetal2 pins) | bin_slice 0.046%; hawkfish 0.053% | base: strip 0.046%, top 0.061% / 125 MHz: strip 0.038%, top 0.056% | sign-off of each level |
 | die fixed at RTL freeze, 52% starting utilization (locked: 6.40 to 6.56 mm2, aspect 1.9 to 2.1) | 3600 x 1800 um, 6.48 mm2, aspect 2.0; 52.3% of the core | the same | the same outline in both grades; the 125 MHz top's abstract equals the base top's (`make lef-compare-125mhz`), whose pins the floorplan places as in release 1.2 | sign-off goals, `make check-floorplan-top` |
 | release 1.1: bin_slice power at most 13.3 mW (at the workload) | 9.59 mW (15.68 in release 1.0); about 12.7 mW estimated at the specified operating point | 10.42 mW; about 13.7 mW estimated at the specified operating point | base: 10.42 mW / 125 MHz, goal 14.4 mW: 11.38 mW | sign-off goal, runs/records |
-| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | base: 48.85 mW / 125 MHz, goal 64.0 mW: 53.56 mW | sign-off goal, runs/records |
-| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | base: 112 / 125 MHz: 73 | `make cell-budget` |
-| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | base: 104,181 / 125 MHz, at most 106,650: 104,348 | `make cell-budget` |
-| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | base: strip 414 (1.75%), worst 96.4 um; top 477 (5.08%), worst 94.1 um / 125 MHz: strip 414 (1.74%), worst 96.0 um; top 477 (5.11%), worst 95.7 um | `make spare-report` |
+| release 1.1: hawkfish power at most 59.0 mW (at the workload) | 44.54 mW (69.20 in release 1.0); about 58.4 mW estimated at the specified operating point | 48.66 mW; about 63.1 mW estimated at the specified operating point | base: 48.94 mW / 125 MHz, goal 64.0 mW: 53.37 mW | sign-off goal, runs/records |
+| release 1.1: at most 150 delay cells in the whole design | 128 (552 in release 1.0) | 143 | base: 114 / 125 MHz: 146 | `make cell-budget` |
+| release 1.1: at most 104,560 placed cells in the whole design, spares apart | 103,151 | 104,278 | base: 104,399 / 125 MHz, at most 106,650: 104,693 | `make cell-budget` |
+| release 1.2: spares about 1% of each level's cells, each kind within about 100 um of every logic cell | - | strip 414 (1.75%), worst 96.4 um; top 477 (5.0%), worst 93.9 um | base: strip 414 (1.75%), worst 96.4 um; top 477 (4.96%), worst 94.1 um / 125 MHz: strip 414 (1.74%), worst 96.0 um; top 477 (4.93%), worst 94.1 um | `make spare-report` |
 | release 1.2: at most 2 surviving mutants in each set of the sign-off's draw | - | strip 4 and 4 (not met); top 0 and 0 | strip 4 and 4 (not met), top 0 and 0, in both grades | sign-off of each level |
-| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | not drawn again; the top's RTL changed with the clocked resets and with release 1.7, and the sign-off's own draw leaves no survivor at either top | runs/mutant_survivors.rst |
-| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | base: 4 x 20,172 + 4,885 = 85,573 after synthesis, 104,181 placed / 125 MHz: 4 x 20,276 + 4,963 = 86,067 after synthesis, 104,348 placed; 2,133 spares apart in each | design plan, Units |
+| release 1.2: both mutant bars (26 of 30, 14 of 20) in draws 2 and 3 | - | strip 29 and 16, 26 and 19; top 28 and 16, 30 and 18 | not drawn again; the top's RTL changed with the clocked resets and with releases 1.7 and 1.8, and the sign-off's own draw leaves no survivor at either top | runs/mutant_survivors.rst |
+| about 77,000 cells (estimate) | 85,567 after synthesis; 103,151 placed with trees, repair and delay cells | 85,579 after synthesis; 104,278 placed, 2,133 spares apart | base: 4 x 20,172 + 5,051 = 85,739 after synthesis, 104,399 placed / 125 MHz: 4 x 20,276 + 5,163 = 86,267 after synthesis, 104,693 placed; 2,133 spares apart in each | design plan, Units |
 | 16 SRAMs | 12 x 512x64 in the slices, 4 x 512x16 at the top | the same | the same in both grades | layout |
 
 The tables of releases 1.3 to 1.5 below name the targets of their own commits; ECO 1's metal change and its checks run at commit 7cab790.
@@ -161,6 +174,16 @@ Release 1.5's own targets, the 125 MHz grade beside the base grade (runs/speed_g
 | `make signoff` of both grades in about 150 minutes | 141 minutes (8,473 s) on a fresh clone of commit 5d4d35e, exit 0 | runs/release_1_5.rst |
 | CI within 20 minutes with the grade's lock, design and early checks and its strip to global placement | .ci/run passed in 525 s (under 9 minutes) on a fresh clone of commit a38240f with an empty home | `make ci` |
 
+Release 1.8's own targets (runs/events_at_reset.rst):
+
+| target | release 1.8 | where |
+|---|---|---|
+| at the edges around a core reset's fall, every core register that the reset does not clear at once takes only a next state that the specification allows, whatever the order in which the fall reaches the registers that it clears | `sof_accepted`'s input, DROPPED, RASTER_ERR and BUSY's clear are decided from 24 edge-only copies of the input register's markers and the raster timer's state and from the core's copy of `LINE_PERIOD`, now on the synchronous reset, gated by the reset, their only input that changes between edges; `hist_out_valid` and the stream still fall at once; an assertion checks the copies against the registers in every RTL simulation | `eco/rtl_events.patch`, design plan (Clocks, resets and modes) |
+| the outcome stated where a reader looks for it | interface specification (Resets: events decided from edge-only registers, a start-of-frame beat inside a frame or its flush never a start, `LINE_PERIOD`'s copy at edge a; Commit; Where requests meet, two rows); plan, review S4 and S6, integration notes (Resets) | interface specification |
+| a test of the project's bench that fails before the mend and passes after it | bench run `reset_edge` adds, under the late-arrival emulation `LATE_TIMER_FIRST` (raster timer first, input register and the start of frame's gate one edge later), a start-of-frame beat in line 1 and one in the flush with a commit pending, and a core reset across a running line in both `clk_axi` phases, checked on STATUS, `irq` and the next frame's output; it passes on the patched sources and fails on those without the mend (`make reset-edge-events-fault`: STATUS 0x505 / 0x501 for 0x500, 0x200 for 0x300, 0x604 for 0x600, `irq`, the next frame's output) | `make reset-edge`, `make reset-edge-events-fault` |
+| every configuration that changes signed off again | hawkfish 31 checks and hawkfish_125mhz 31, SIGNOFF PASS with `--record`; the strips' DEFs and filled GDS unchanged, their sign-offs of release 1.6 stand | sign-off of each top |
+| flat timing and the clock skew window, reset checks, latency, hand-off views, floorplan and cell budget repeated | all pass in both grades; figures in the targets table above and the integration notes (Clocks, Scan) | `make signoff` checks, `make grade-125mhz-checks` |
+
 Release 1.7's own targets (runs/whole_at_reset.rst):
 
 | target | release 1.7 | where |
@@ -210,7 +233,7 @@ Release 1.6's own targets (runs/clocked_resets.rst):
 | `make eco-round-bin_slice ECO_PARASITICS=DIR`, `make eco-round-hawkfish ...` | one round of the ECO stage on the level's final database, timed with the sign-off's parasitics in DIR |
 | `make survivor-proofs` | the proofs that the strip's surviving mutants change no output of the top from reset, each with a fault case that must fail |
 | `make reset-check`, `make reset-check-netlist`, `make reset-check-routed` | the four-state reset check on the RTL and on the synthesized and routed netlists |
-| `make reset-edge`, `make reset-edge-fault`, `make reset-edge-whole-fault` | bench run `reset_edge` with a reset fall that reaches the registers of one write or one copy on different edges emulated, and the timing of both clocked resets asserted; the fault cases, a clocked reset that falls at once and the sources without `eco/rtl_whole.patch`, must fail |
+| `make reset-edge`, `make reset-edge-fault`, `make reset-edge-whole-fault`, `make reset-edge-events-fault` | bench run `reset_edge` with a reset fall that reaches the registers of one write or one copy on different edges emulated, and one that reaches the raster timer an edge before the input register and the start of frame's gate, and the timing of both clocked resets asserted; the fault cases, a clocked reset that falls at once and the sources without `eco/rtl_whole.patch` or without `eco/rtl_events.patch`, must fail |
 | `make bus-report` | the bus plan's figures from the routed top |
 | `make drc-extra` | the kit's DRC deck, extra rules included, on the top's GDS (over an hour) |
 | `make pictures` | the layout pictures in `runs/` |
@@ -241,6 +264,16 @@ The team tools, their versions and the step that each runs are listed in
 
 ## Closed and open
 
+Closed in release 1.8: the start of frame and the core's status events at a core reset's fall.
+`sof_accepted`'s input, DROPPED, RASTER_ERR and BUSY's clear are decided from edge-only copies of
+the input register's markers and the raster timer's state, and from the core's copy of
+`LINE_PERIOD`, now on the synchronous reset, and gated by the reset, so a fall that reaches the
+raster timer before the input register or the gate no longer takes a start-of-frame beat inside a
+frame or its flush as a start, nor sets a status bit between the fall and the status bits' reset
+edge (interface specification, Resets, Commit, Where requests meet). Bench run `reset_edge` tests it
+under a late-arrival emulation and fails on the sources without the change
+(`make reset-edge-events-fault`); an assertion checks the copies in every RTL simulation; both
+tops are laid out again and signed off (runs/events_at_reset.rst).
 Closed in release 1.7: writes and copies that meet a reset's fall. A register file write and a
 start of frame with its copy, status and commit acknowledge are decided from registers that
 change only at clock edges, so a fall reaches each whole at one edge or not at all; a write whose
@@ -287,23 +320,31 @@ plan as built, and the kit's extra DRC rules on the top's GDS (no marker).
 
 Open:
 
-- Release 1.7's tops were signed off one after the other on the working build, on the strips'
-  sign-offs of release 1.6 (runs/whole_at_reset.rst); no clean `make signoff SIGNOFF_FLAGS=--release`
-  of release 1.6 or 1.7 has been run, so `release: true` is not recorded for any of their levels.
-- `sof_accepted`'s input reads the raster timer, the input register and the core's copy of
-  `LINE_PERIOD`, which the core reset changes at once, beside the reset's own gate, and the gate
-  comes at the end of the core reset's buffer tree. A reading of the routed tops
-  (runs/whole_at_reset.rst, Open) finds the gate closing up to 0.26 ns (slow) and 0.10 ns (fast)
-  after the earliest such change in the base top, 0.55 and 0.21 ns in the 125 MHz top. A reset
-  falling in that window before an edge where a start-of-frame beat comes inside a running frame
-  (otherwise a raster error) can take it as a start, whole with its copy and status. No project
-  check, bench run or emulation covers this; the mend (an input that takes no register that the
-  reset clears at once, or a gate that closes first by construction) was not made in release 1.7.
-- The survivor proofs ran in full once on release 1.7's build; the two of `commit_copy`, whose
-  harness had to follow the renamed start of frame, were then run alone and ended as expected, and
-  the full set was not run again after that change (runs/whole_at_reset.rst).
-- The thinnest hold margins are the tops' sign-offs at the fast corner: +0.032 ns in the base top
-  and +0.034 ns in the 125 MHz top; flat, +0.044 and +0.034 ns.
+- Release 1.8's tops, as release 1.7's, were signed off one after the other on the working build,
+  on the strips' sign-offs of release 1.6 (runs/events_at_reset.rst); no clean
+  `make signoff SIGNOFF_FLAGS=--release` of releases 1.6 to 1.8 has been run, so `release: true` is
+  not recorded for any of their levels.
+- The survivor proof `shift_every_word` is undecided on release 1.8's RTL: it timed out at 30
+  minutes in the full `make survivor-proofs` and at 60 minutes run alone (beside the tops'
+  sign-offs), so `make survivor-proofs`, and with it `make signoff`, fails. It proved on the first
+  form of the change (commit 0ee9277) within the full run; every harness of the top now also
+  carries the edge-only copies' assertion, which the solver must prove with the harness's own
+  property. No lemma was added for it.
+- The late-arrival emulation of release 1.8 models one order of a core reset's arrival (the raster
+  timer first, the input register and the start of frame's gate one edge later), at one offset in
+  the line for each case; it does not let the edge-only copies or the status bits read the reset's
+  gate late. No sign-off fault case covers the change, since the sign-off's bench runs without the
+  emulation, where the sources with and without it behave alike; `make reset-edge-events-fault`
+  is its fault case.
+- Registers without a reset in the datapath (the slices' input, address and data registers) still
+  take values from registers that a core reset clears at once; the frame in progress is lost and
+  the frames after each reset in the bench match the model, but these registers were not examined
+  one by one for a mixed value carried into the next frame.
+- The thinnest hold margins are the tops' sign-offs at the fast corner: +0.037 ns in the base top
+  and +0.025 ns in the 125 MHz top; flat, +0.041 and +0.028 ns (release 1.8).
+- The 125 MHz grade uses 146 of its 150 delay cells: its top's ECO stage added 71 hold cells on
+  the extracted wires of release 1.8's layout (130 in the top, against 73 in release 1.7); their
+  causes were not sorted.
 - The bench's late-arrival emulation gives one register of a write or a copy (`clear_mask`,
   `clear_toggle`, `commit_pending`, `commit_ack`, the status bits) its value from before the fall,
   by one edge, in `make reset-edge`; table bytes are not skewed against one another, no run reads
@@ -315,12 +356,12 @@ Open:
   change stays in `eco/rtl.patch`; its earlier fault case ran at commit 7cab790.
 - ECO 1's metal change on release 1.2's top (`flow/hawkfish_eco1/`, `signoff/hawkfish_eco1.toml`,
   `designs/hawkfish_eco1.json`) and the frozen top are no longer built; they run at commit 7cab790.
-- The base top keeps 56 hold and delay cells, mostly buffers of AXI inputs and hold
-  buffers on paths between gated branches; their causes were not sorted again for release 1.7.
+- The base top keeps 58 hold and delay cells, mostly buffers of AXI inputs and hold
+  buffers on paths between gated branches; their causes were not sorted again for release 1.8.
 - `clk_axi` is built later than the `clk_core` registers that capture from it, through a chain of
-  buffers at its port; by the sign-off of release 1.7 its mean arrival is 0.034 ns after
-  `clk_core`'s at the fast corner and 0.069 ns at the slow one in the base top, and 0.029 and
-  0.164 ns in the 125 MHz top. The skew window at the pins allows for it (integration notes, Clocks).
+  buffers at its port; by the sign-off of release 1.8 its mean arrival is 0.122 ns after
+  `clk_core`'s at the fast corner and 0.359 ns at the slow one in the base top, and 0.065 and
+  0.193 ns in the 125 MHz top. The skew window at the pins allows for it (integration notes, Clocks).
 - The 125 MHz grade's figures with the fill are estimates, as the base grade's (below); its
   strip's worst setup with the fill estimate is +0.123 ns on the halo shift to lane stage C.
 - Mutants: the target of at most two survivors in each set of the sign-off's draw is missed in
@@ -369,7 +410,8 @@ changes no RTL: the sign-off's lock check holds `rtl/` to commit c0d220f. Releas
 `rtl/`, the bench and the model as they are (all locked), and its change is `eco/rtl.patch`
 applied to a copy (the specification's Commit rule, release 1.2's top mutant 100). Release 1.6 adds
 `eco/rtl_reset.patch` on the same copy (a reset of one domain near a clock edge, the specification's
-Resets), and both tops are built from it. At the first
+Resets), release 1.7 `eco/rtl_whole.patch` and release 1.8 `eco/rtl_events.patch` (the
+specification's Resets and Commit), and both tops are built from it. At the first
 synthesis of the frozen RTL:
 
 | level | standard cells | standard-cell area | SRAMs | SRAM area |
