@@ -219,8 +219,8 @@ value until then. Their lemma and proof now hold from the end of the first reset
 ``lane_loads``, whose proofs had not yet run when the change was made), and those four proofs and
 fault cases were run again alone and ended as expected; 49 of the other 50 ended as expected in
 the full run. ``shift_every_word`` (harness ``shift_staging``, property-directed reachability) ran
-out of its 30 minutes there, and out of 60 minutes run again alone, both times beside the tops'
-sign-offs; it is undecided, not proved, and ``make survivor-proofs`` fails on it. It proved in the
+out of its 30 minutes there, out of 60 minutes run again alone beside the tops' sign-offs, and
+out of 45 minutes on an otherwise idle machine; it is undecided, not proved, and ``make survivor-proofs`` fails on it. It proved in the
 full run on the first attempt's RTL. Each harness of the top now also carries the copies'
 assertion, which the solver must prove too; no lemma was added for it. The first full run, on the first attempt's RTL, had found the copies' assertion failing in
 every harness with a free ``LINE_PERIOD`` (see First attempt); it was stopped, and the marker that

@@ -325,8 +325,8 @@ Open:
   `make signoff SIGNOFF_FLAGS=--release` of releases 1.6 to 1.8 has been run, so `release: true` is
   not recorded for any of their levels.
 - The survivor proof `shift_every_word` is undecided on release 1.8's RTL: it timed out at 30
-  minutes in the full `make survivor-proofs` and at 60 minutes run alone (beside the tops'
-  sign-offs), so `make survivor-proofs`, and with it `make signoff`, fails. It proved on the first
+  minutes in the full `make survivor-proofs`, at 60 minutes run alone beside the tops' sign-offs,
+  and at 45 minutes on an otherwise idle machine, so `make survivor-proofs`, and with it `make signoff`, fails. It proved on the first
   form of the change (commit 0ee9277) within the full run; every harness of the top now also
   carries the edge-only copies' assertion, which the solver must prove with the harness's own
   property. No lemma was added for it.
